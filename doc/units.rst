@@ -1,0 +1,139 @@
+===============================================================================
+Huntly-UCM matcher slice unit interfaces
+===============================================================================
+
+1. Partition
+============
+
+The RTL has two halves that meet at the ports of ``walk_core``. The walk core
+holds the walk scheduler, the walk pipes, the bank crossbar and the node
+banks. The rest of the slice (key builder, key stores, window refill, walk
+setup, result unit, update unit, reset synchronizers) sits around it in
+``ucm_slice``. Every module has the synchronized core reset ``reset`` (active
+high, synchronous) or the AXI4-Lite domain's ``lite_reset``, and ``scan_en``
+for its clock gates.
+
+The modules and their files are listed below, one module per file in
+``rtl/``.
+
+======================= ==================================================
+Module                  Function
+======================= ==================================================
+``ucm_pkg``             sizes and widths
+``ucm_slice``           top level
+``reset_sync``          two-stage reset synchronizer
+``clock_gate``          ``ICGx1_ASAP7_75t_L`` wrapper
+``sram_node_bank``      ``fakeram7_256x256`` wrapper
+``sram_key_store``      ``fakeram_256x128`` wrapper
+``sram_table``          ``fakeram7_256x32`` wrapper
+``walk_core``           scheduler, pipes, crossbar and banks
+``key_builder``         request framing and key writes
+``key_store``           the two key stores and their port arbitration
+``walk_setup``          slot queue, start-node lookup, first window
+``result_unit``         flow order, result table read, output queue
+``update_unit``         AXI4-Lite slave, registers, commands, drain
+======================= ==================================================
+
+Units inside the two halves may add modules of their own.
+
+2. Walk core ports
+==================
+
+2.1 Walk start
+--------------
+
+Walk setup hands each walk to the core with a valid and ready handshake. The
+core takes a free context for it when ``start_ready`` is high.
+
+====================== ===== ===== ============================================
+Signal                 Dir   Width Meaning
+====================== ===== ===== ============================================
+``start_valid``        in    1     a walk is offered
+``start_ready``        out   1     a free context takes it in this cycle
+``start_slot``         in    6     key slot
+``start_node``         in    13    start node, when neither flag below is set
+``start_immediate``    in    1     the walk ends at once, with no step
+``start_continue``     in    1     with ``start_immediate``: continuation at
+                                   depth 2 to ``start_pointer``
+``start_pointer``      in    20    continuation pointer of an off-chip start
+``start_window``       in    32    key bytes 1 to 4, byte 1 in bits 7:0
+``start_length``       in    8     key length in bytes, 1 to 128
+``start_pred_valid``   in    1     the result must wait for slot
+                                   ``start_pred_slot``
+``start_pred_slot``    in    6     the youngest earlier request of the flow
+====================== ===== ===== ============================================
+
+A key of one byte, an invalid start entry or an off-chip start entry is
+offered with ``start_immediate`` set. Walk setup guarantees that
+``start_pred_valid`` is 0 when the predecessor's walk end is accepted in the
+same cycle.
+
+2.2 Window refill
+-----------------
+
+The core sends at most one refill request a cycle. The key store side accepts
+it with ``refill_ready`` and returns the 4 bytes exactly
+``REFILL_LATENCY`` cycles after the handshake, in request order.
+
+========================= ===== ===== ==========================================
+Signal                    Dir   Width Meaning
+========================= ===== ===== ==========================================
+``refill_valid``          out   1     request
+``refill_ready``          in    1     accepted
+``refill_context``        out   6     context that waits
+``refill_slot``           out   6     key slot
+``refill_byte``           out   7     key byte index of the window's first byte
+``refill_data_valid``     in    1     bytes returned
+``refill_data_context``   in    6     context that they belong to
+``refill_data``           in    32    key bytes, the first in bits 7:0
+========================= ===== ===== ==========================================
+
+Bytes past the key's end are returned as they lie in the slot, and the core
+ignores them. The key byte index counts from the key's first byte, so the key
+store adds the key's start offset.
+
+2.3 Walk end
+------------
+
+An ended walk is offered to the result unit. The context is freed in the
+cycle after ``end_ready``, once no refill is outstanding. A context whose
+predecessor has not yet ended is not offered. When a walk end is accepted,
+every context that waits for that slot stops waiting.
+
+====================== ===== ===== ============================================
+Signal                 Dir   Width Meaning
+====================== ===== ===== ============================================
+``end_valid``          out   1     an ended walk is offered
+``end_ready``          in    1     the result unit takes it
+``end_slot``           out   6     key slot
+``end_match``          out   1     a rule matched
+``end_result_index``   out   8     deepest match's result-table index
+``end_continue``       out   1     the walk left the chip
+``end_depth``          out   8     nibbles consumed, with ``end_continue``
+``end_pointer``        out   20    continuation pointer, with ``end_continue``
+====================== ===== ===== ============================================
+
+2.4 Updates
+-----------
+
+The update unit sends one node-bank access at a time. The core reserves the
+bank, performs the access and reports the commit.
+
+====================== ===== ===== ============================================
+Signal                 Dir   Width Meaning
+====================== ===== ===== ============================================
+``update_valid``       in    1     access offered
+``update_ready``       out   1     accepted
+``update_write``       in    1     1 write, 0 readback
+``update_bank``        in    3     bank
+``update_row``         in    8     row
+``update_slot``        in    2     node slot of a readback
+``update_data``        in    256   bank word of a write
+``update_commit``      out   1     high for one cycle: the write edge closes
+                                   this cycle, or the readback data is valid
+``update_read_data``   out   64    readback node, valid with ``update_commit``
+====================== ===== ===== ============================================
+
+An access is committed at most 8 core cycles after its handshake. A core
+reset between the handshake and the commit cancels the access or lets it
+complete whole.

@@ -1,0 +1,36 @@
+# ==============================================================================
+# ucm_slice.toml: sign-off configuration of the matcher slice
+# ==============================================================================
+
+include = "signoff/ucm_slice.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/ucm_slice/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/ucm_slice/base/6_final.odb"
+gds   = "build/flow/results/asap7/ucm_slice/base/6_final.gds"
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/ucm_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/ucm_slice.sdc"]
