@@ -5,11 +5,12 @@ Huntly-UCM matcher slice unit interfaces
 1. Partition
 ============
 
-The RTL has two halves that meet at the ports of ``walk_core``. The walk core
-holds the walk scheduler, the walk pipes, the bank crossbar and the node
-banks. The rest of the slice (key builder, key stores, window refill, walk
-setup, result unit, update unit, reset synchronizers) sits around it in
-``ucm_slice``. Every module has the synchronized core reset ``reset`` (active
+The RTL has three parts that meet at the ports of ``walk_core`` and
+``key_path``. The walk core holds the walk scheduler, the walk pipes, the bank
+crossbar and the node banks. The key path holds the key builder, the key
+stores, window refill and walk setup with the start-node table. The rest of
+the slice (slot table, result unit, update unit, reset synchronizers) sits
+around them in ``ucm_slice``. Every module has the synchronized core reset ``reset`` (active
 high, synchronous) or the AXI4-Lite domain's ``lite_reset``, and ``scan_en``
 for its clock gates.
 
@@ -27,11 +28,13 @@ Module                  Function
 ``sram_key_store``      ``fakeram_256x128`` wrapper
 ``sram_table``          ``fakeram7_256x32`` wrapper
 ``walk_core``           scheduler, pipes, crossbar and banks
+``key_path``            key builder, key stores, refill and walk setup
 ``key_builder``         request framing and key writes
 ``key_store``           the two key stores and their port arbitration
 ``walk_setup``          slot queue, start-node lookup, first window
-``result_unit``         flow order, result table read, output queue
-``update_unit``         AXI4-Lite slave, registers, commands, drain
+``slot_table``          slot allocation, flow order, drain capture
+``result_unit``         result table read, output queue
+``update_unit``         AXI4-Lite slave, registers, commands
 ======================= ==================================================
 
 Units inside the two halves may add modules of their own.
@@ -137,3 +140,79 @@ Signal                 Dir   Width Meaning
 An access is committed at most 8 core cycles after its handshake. A core
 reset between the handshake and the commit cancels the access or lets it
 complete whole.
+
+3. Key path ports
+=================
+
+3.1 Request stream and slot allocation
+--------------------------------------
+
+``key_path`` takes the request stream ports of the slice unchanged. A request
+takes a key slot when its first beat is accepted. The slot table offers the
+next free slot from registers, and the key path accepts a first beat only
+while ``slot_alloc_ready`` is high, which makes the handshake.
+
+======================== ===== ===== ==========================================
+Signal                   Dir   Width Meaning
+======================== ===== ===== ==========================================
+``slot_alloc_valid``     out   1     a first beat is accepted in this cycle
+``slot_alloc_ready``     in    1     a slot is free
+``slot_alloc_slot``      in    6     the slot that the request takes
+``slot_alloc_flow``      out   16    the request's flow ID
+``key_done_valid``       out   1     the slot's key is complete
+``key_done_slot``        out   6     slot
+``key_done_truncated``   out   1     the key was cut to 128 bytes
+======================== ===== ===== ==========================================
+
+3.2 Predecessor query
+---------------------
+
+Walk setup reads the predecessor of the slot that it offers to the walk core
+in the same cycle, and passes the answer on as ``start_pred_valid`` and
+``start_pred_slot``.
+
+======================== ===== ===== ==========================================
+Signal                   Dir   Width Meaning
+======================== ===== ===== ==========================================
+``pred_query_slot``      out   6     the slot offered on ``start_slot``
+``pred_query_valid``     in    1     its predecessor has not yet ended
+``pred_query_pred``      in    6     the predecessor's slot
+======================== ===== ===== ==========================================
+
+The answer leaves out a predecessor whose walk end is accepted in the same
+cycle.
+
+3.3 Start-node table access
+---------------------------
+
+The update unit reaches the start-node table through the key path. One access
+is in flight at a time, and it commits within 8 core cycles.
+
+======================== ===== ===== ==========================================
+Signal                   Dir   Width Meaning
+======================== ===== ===== ==========================================
+``table_valid``          in    1     access offered
+``table_ready``          out   1     accepted
+``table_write``          in    1     1 write, 0 readback
+``table_index``          in    8     entry
+``table_data``           in    32    entry to write
+``table_commit``         out   1     high for one cycle: the write edge closes
+                                     this cycle, or the read data is valid
+``table_read_data``      out   32    entry read, valid with ``table_commit``
+======================== ===== ===== ==========================================
+
+The key path also carries the walk start and window refill ports of
+section 2 with the same names, towards the walk core.
+
+4. Slot table
+=============
+
+The slot table holds, for each of the 64 slots, a busy flag, the flow ID, the
+truncated flag, whether the slot is the youngest live request of its flow, and
+its predecessor. A slot is busy from its allocation until its result-table
+read has completed. At allocation the slot table finds the youngest busy slot
+of the same flow whose walk end has not been accepted, and records it as the
+predecessor. When a walk end is accepted, every slot whose predecessor it was
+loses its predecessor. The result unit reads the flow ID and truncated flag of
+the slot it formats. A write to ``DRAIN`` copies the busy flags, and each
+copied flag clears when its slot's result-table read completes.
