@@ -121,7 +121,7 @@ Offset   Name          Access Reset     Function
 0x000    ``ID``        RO     see below bits 31:8 0x55434D, bits 7:0 ``WALK_PIPES``
 0x004    ``STATUS``    RO     0         bit 0 command pending, bit 1 last command
                                         failed (SLVERR)
-0x008    ``COMMAND``   WO              starts a bank or table access, section 4.3
+0x008    ``COMMAND``   WO     none      starts a bank or table access, section 4.3
 0x00C    ``DRAIN``     RW     0         write: capture active requests; read: bit 0
                                         busy
 0x010    ``READ_LO``   RO     0         readback data bits 31:0
