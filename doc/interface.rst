@@ -60,8 +60,11 @@ at least one bit set. ``tuser`` carries the flow ID and is read on the first
 beat only.
 
 The slice accepts a beat when ``tvalid`` and ``tready`` are both high.
-``tready`` is low while the core is in reset and while no key slot is free
-for a new request. A request may be of any length. Bytes past the key's 128
+Accepted beats pass a two-beat input buffer, and a request takes its key slot
+when its first beat leaves that buffer. ``tready`` is low while the core is in
+reset, and falls when the buffer cannot take another beat because no key slot
+is free, the key stores are busy or the walk-setup queue is full. A beat
+accepted in the first cycle of a core reset is dropped. A request may be of any length. Bytes past the key's 128
 bytes are accepted and discarded. The key is built as the specification
 describes in section 2.1.
 
@@ -106,9 +109,11 @@ cycle they are both accepted, and the read returns the register value from
 before the write. Every byte of a register address must be written with
 ``WSTRB`` all ones, except the staging words, which take byte strobes.
 
-Responses are OKAY (``00``), SLVERR (``10``) for a command that did not commit,
-and DECERR (``11``) for an address outside the map. A write to an unmapped or
-read-only address changes nothing.
+Responses are OKAY (``00``), SLVERR (``10``) for a command that did not commit
+or a ``COMMAND`` or ``DRAIN`` write without all four strobes, and DECERR
+(``11``) for an address outside the map. A write to a read-only register
+changes nothing and answers OKAY, and a read of ``COMMAND`` returns 0. Address
+bits 1:0 are ignored.
 
 4.2 Registers
 -------------
@@ -119,8 +124,9 @@ The register map is listed below. Offsets are byte addresses.
 Offset   Name          Access Reset     Function
 ======== ============= ====== ========= =====================================================
 0x000    ``ID``        RO     see below bits 31:8 0x55434D, bits 7:0 ``WALK_PIPES``
-0x004    ``STATUS``    RO     0         bit 0 command pending, bit 1 last command
-                                        failed (SLVERR)
+0x004    ``STATUS``    RO     0         bit 0 command pending (from the W handshake
+                                        until its B response is taken), bit 1 last
+                                        command answered SLVERR
 0x008    ``COMMAND``   WO     none      starts a bank or table access, section 4.3
 0x00C    ``DRAIN``     RW     0         write: capture active requests; read: bit 0
                                         busy
@@ -164,11 +170,14 @@ write, and reads proceed.
 4.4 Drain register
 ------------------
 
-A write to ``DRAIN`` captures every request that has been accepted on the
-request stream and whose result-table read has not completed, including
-requests still being received and walks still in setup. ``DRAIN`` reads busy
-until each captured request has completed its result-table read. Requests
-accepted after the write are not captured. Software reuses freed nodes and
+A write to ``DRAIN`` captures every request that holds a key slot and whose
+result-table read has not completed, including requests still being received
+and walks still in setup. ``DRAIN`` reads busy until each captured request
+has completed its result-table read. A request whose first beat is still in
+the input buffer holds no slot and has read nothing yet, so it walks the trie
+as written before the ``DRAIN`` write and needs no capture. Requests that take
+a slot after the write are not captured, and a result that has already
+reached the output queue has completed its table read. Software reuses freed nodes and
 result entries only after ``DRAIN`` reads idle. A request whose result is held
 by back-pressure keeps ``DRAIN`` busy.
 

@@ -91,8 +91,9 @@ offset ``j``, so the key starts at offset ``(128 - H) mod 128`` for a hostname
 of ``H`` bytes and runs upwards, wrapping from 127 to 0. Bytes 0 to 15 of a
 row are held in key store 0 and bytes 16 to 31 in key store 1, at address
 ``{slot, row}``. The macros have no byte enable, so a hostname of over 128
-bytes that ends inside a row needs that row read back and merged before it
-is written.
+bytes that ends inside a row, and a long path whose last row meets the
+hostname's first row, need that row read back and merged before it is
+written.
 
 2.2 Nibbles and key positions
 -----------------------------
@@ -114,7 +115,8 @@ Bits    Field        Meaning
 31      valid        1: the first byte has a subtree; 0: the walk ends with no
                      match
 30      off_chip     1: the subtree lies off chip; the walk ends at once with a
-                     continuation to ``pointer`` at depth 2
+                     continuation to ``pointer`` at depth 2, for a one-byte key
+                     too
 29:20   reserved     written as 0, ignored
 19:0    pointer      node index; an on-chip start node uses bits 12:0, and bits
                      19:13 must be 0

@@ -180,7 +180,9 @@ Signal                   Dir   Width Meaning
 ======================== ===== ===== ==========================================
 
 The answer leaves out a predecessor whose walk end is accepted in the same
-cycle.
+cycle. The slot table records the predecessor in the cycle after allocation,
+so walk setup queries a slot no earlier than two cycles after it was
+allocated.
 
 3.3 Start-node table access
 ---------------------------
