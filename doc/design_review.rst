@@ -38,7 +38,7 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - serious
      - Results in request order within each flow, completion order across
        flows (specification 3.5).
-     - ``backpressure`` and every run: results matched by flow ID in order.
+     - ``order`` (random and long result stalls) and every run: results matched by flow ID in order.
    * - R3
      - ``example.com`` with no path carries its exact-host match on its last
        nibble, which ``badexample.com`` also passes.
@@ -75,7 +75,7 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - The bank write edge is the commit point, seen by the AXI4-Lite side
        across either reset; SLVERR only without a commit; no staging reset
        (specification 5.3, interface 4.3).
-     - ``reset_command``: each reset in every core cycle from the W handshake
+     - ``command_reset``: each reset in every core cycle from the W handshake
        to BVALID, in both ``lite_clk`` phases.
    * - R8
      - Closed clock gates hide the synchronous reset from done contexts, which
@@ -120,7 +120,7 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - Reads are answered from AXI4-Lite registers and never wait on the core;
        a readback is a command with a B response; the port accepts nothing
        while the core is in reset (interface 4 and 6).
-     - ``reset_command``: a read in flight across a core reset, and a core
+     - ``command_reset``: a read in flight across a core reset, and a core
        reset in every cycle of a readback command.
    * - R14
      - A ``lite_rst_n`` opens the staging buffer's clock gate and loads it
@@ -128,8 +128,8 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - serious
      - The staging words' gates open only for an accepted write to that word
        (specification 6, interface 4.2).
-     - ``reset_lite``: a lite reset during a command, with all 256 bits read
-       back.
+     - ``command_reset``: a lite reset in every core cycle of a node-bank
+       command, with all 256 bits read back.
    * - R15
      - Crossing paths are timed with no allowance for skew between the two
        clock ports, so 20 ps of skew fails hold after repair to 5 ps.

@@ -210,8 +210,13 @@ pending command
 6. Reset behaviour at the ports
 ===============================
 
-While ``rst_n`` is low, and for the synchronizer's two cycles after it rises,
-the core is in reset. Port behaviour in each case is listed below.
+Each reset passes a two-stage synchronizer, so a domain enters reset on the
+third or fourth rising edge of its clock after its reset input falls, and
+leaves it two edges after the input rises. Transfers in the cycles before the
+domain enters reset are made as usual. The request port is ready again in the
+first cycle after the core leaves reset, and the AXI4-Lite port by the fourth
+``lite_clk`` edge after ``lite_rst_n`` rises. Port behaviour in each case is
+listed below.
 
 =================== ================================ ==================================
 Condition           Request and result ports         AXI4-Lite port

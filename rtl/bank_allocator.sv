@@ -5,24 +5,24 @@
 module bank_allocator
   import ucm_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset,
+  input  logic                  clk,
+  input  logic                  reset,
 
   // Ready arrivals: a step in each group, and one refill and one start
-  input  logic [BANKS-1:0]     step_arrival [WALK_PIPES],
+  input  logic [BANKS-1:0]      step_arrival [WALK_PIPES],
   input  logic [WALK_PIPES-1:0] refill_valid,
   input  logic [BANK_BITS-1:0]  refill_bank,
-  input  logic                 start_valid,
-  input  logic [2:0]           start_group,
-  input  logic [BANK_BITS-1:0] start_bank,
+  input  logic                  start_valid,
+  input  logic [2:0]            start_group,
+  input  logic [BANK_BITS-1:0]  start_bank,
 
   // Update reservation, in the update handshake cycle
-  input  logic                 reserve_valid,
-  input  logic [BANK_BITS-1:0] reserve_bank,
+  input  logic                  reserve_valid,
+  input  logic [BANK_BITS-1:0]  reserve_bank,
 
   // Priority diagonal and C4 grant register
-  output logic [2:0]           diagonal,
-  output logic [BANKS-1:0]     grant [WALK_PIPES]
+  output logic [2:0]            diagonal,
+  output logic [BANKS-1:0]      grant [WALK_PIPES]
 );
 
   // Counts, requests and the reservation are held by column, where column j
@@ -30,18 +30,18 @@ module bank_allocator
   // anti-diagonal 0 of the columns, and the diagonal advances every cycle, so
   // the stored columns shift down by one each cycle instead of passing through
   // a rotator in front of the wavefront.
-  logic [3:0]          count    [WALK_PIPES][BANKS];
-  logic [BANKS-1:0]    request  [WALK_PIPES];
-  logic [BANKS-1:0]    reserved;
+  logic [3:0]            count        [WALK_PIPES][BANKS];
+  logic [BANKS-1:0]      request      [WALK_PIPES];
+  logic [BANKS-1:0]      reserved;
 
-  logic [2:0]          refill_column;
-  logic [2:0]          start_column;
-  logic [BANKS-1:0]    wave_grant    [WALK_PIPES];
-  logic [3:0]          count_next    [WALK_PIPES][BANKS];
-  logic [BANKS-1:0]    request_next  [WALK_PIPES];
-  logic [BANKS-1:0]    grant_next    [WALK_PIPES];
-  logic [BANKS-1:0]    reserved_next;
-  logic [2:0]          diagonal_next;
+  logic [2:0]            refill_column;
+  logic [2:0]            start_column;
+  logic [BANKS-1:0]      wave_grant   [WALK_PIPES];
+  logic [3:0]            count_next   [WALK_PIPES][BANKS];
+  logic [BANKS-1:0]      request_next [WALK_PIPES];
+  logic [BANKS-1:0]      grant_next   [WALK_PIPES];
+  logic [BANKS-1:0]      reserved_next;
+  logic [2:0]            diagonal_next;
 
   logic [WALK_PIPES-1:0] row_free;
   logic [BANKS-1:0]      column_free;
@@ -68,10 +68,12 @@ module bank_allocator
       wave_grant[p] = '0;
     for (int step = 0; step < BANKS; step++) begin
       for (int p = 0; p < WALK_PIPES; p++) begin
-        if (request[p][(step - p + BANKS) % BANKS] && row_free[p] && column_free[(step - p + BANKS) % BANKS]) begin
-          wave_grant[p][(step - p + BANKS) % BANKS] = 1'b1;
-          row_free[p] = 1'b0;
-          column_free[(step - p + BANKS) % BANKS] = 1'b0;
+        logic [2:0] column;
+        column = 3'((step - p + BANKS) % BANKS);
+        if (request[p][column] && row_free[p] && column_free[column]) begin
+          wave_grant[p][column] = 1'b1;
+          row_free[p]           = 1'b0;
+          column_free[column]   = 1'b0;
         end
       end
     end
@@ -81,8 +83,8 @@ module bank_allocator
   // Count and request update
   // ---------------------------------------------------------------------------
 
-  // The request bit needs the grant alone: the count stays above zero unless
-  // it was 1 and was granted.
+  // The counts move down one column as they are written, to follow the
+  // diagonal.
   always_comb begin
     for (int p = 0; p < WALK_PIPES; p++) begin
       for (int j = 0; j < BANKS; j++) begin
@@ -112,6 +114,8 @@ module bank_allocator
   // Reservation for the next allocation
   // ---------------------------------------------------------------------------
 
+  // The update handshake cycle reserves the bank for the allocation in the
+  // next cycle, whose C6 cycle is the update's bank cycle.
   assign diagonal_next = diagonal + 3'd1;
 
   always_comb begin

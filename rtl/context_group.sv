@@ -98,7 +98,7 @@ module context_group
   logic [MEMBERS-1:0] free;
   logic [MEMBERS-1:0] ready;
   logic [MEMBERS-1:0] window_waiting;
-  logic [MEMBERS-1:0] window_ready;
+  logic [MEMBERS-1:0] window_valid;
   logic [MEMBERS-1:0] refill_wanted;
   logic [MEMBERS-1:0] end_eligible;
   logic [MEMBERS-1:0] candidate;
@@ -186,7 +186,7 @@ module context_group
       .free             (free[k]),
       .ready            (ready[k]),
       .window_waiting   (window_waiting[k]),
-      .window_ready     (window_ready[k]),
+      .window_valid     (window_valid[k]),
       .refill_wanted    (refill_wanted[k]),
       .end_eligible     (end_eligible[k]),
       .node             (node[k]),
@@ -250,14 +250,18 @@ module context_group
   // ---------------------------------------------------------------------------
 
   // A context becomes ready when its step continues with the next nibble in
-  // its window, or when a refill lands while it waits for one.
-  assign window_ok    = |(step_write & window_ready);
+  // its window, or when a refill lands while it waits for one. A refill that
+  // lands with the step is matched against the step's context directly, which
+  // keeps the refill data port path short.
+  assign window_ok    = |(step_write & window_valid)
+                        || (step_valid && refill_data_valid
+                            && refill_data_context == {GROUP_ID, step_index});
   assign step_arrival = step_column & {BANKS{window_ok}};
 
-  // A refill that lands after the step is counted one cycle late, which keeps
-  // the refill data port off the path into the allocator counts. The context
-  // is held back from the pick for that cycle, so that it is never picked
-  // before it is counted.
+  // A refill that lands after the step is counted one cycle late, through a
+  // register, so that the context's bank lookup stays off the refill data
+  // port path. The context is held back from the pick for that cycle, so that
+  // it is never picked before it is counted.
   assign landing = |(refill_arrive & window_waiting);
 
   always_comb begin

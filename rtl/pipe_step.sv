@@ -66,8 +66,8 @@ module pipe_step
   assign child_count = popcount(child_map[14:0] & below);
   assign match_count = popcount(match_map[14:0] & below);
 
-  // The count only reaches the low four bits, so the upper bits take a single
-  // carry that their own prefix can meet late.
+  // The count only reaches the low four bits, so the upper bits take no more
+  // than the carry out of them.
   assign low_sum  = {1'b0, child_base[3:0]} + {1'b0, child_count};
   assign high_sum = {pointer_high, child_base[14:4]} + 16'(low_sum[4]);
   assign pointer  = {high_sum, low_sum[3:0]};

@@ -46,7 +46,7 @@ module walk_context
   output logic                    free,
   output logic                    ready,
   output logic                    window_waiting,
-  output logic                    window_ready,
+  output logic                    window_valid,
   output logic                    refill_wanted,
   output logic                    end_eligible,
 
@@ -74,7 +74,6 @@ module walk_context
   logic [1:0]            state;
   logic [6:0]            key_last;
   logic [31:0]           window;
-  logic                  window_valid;
   logic                  pred_wait;
   logic [SLOT_BITS-1:0]  pred_slot;
   logic                  refill_wait;
@@ -268,7 +267,6 @@ module walk_context
   assign free           = state == FREE;
   assign ready          = state == WALKING && window_valid && !window_settling;
   assign window_waiting = state == WALKING && !window_valid;
-  assign window_ready   = window_valid || refill_arrive;
   assign refill_wanted  = refill_wait && !refill_sent && !refill_offered;
   assign end_eligible   = state == ENDED && !pred_wait && !refill_wait && !end_offered;
   assign pointer        = window[POINTER_BITS-1:0];

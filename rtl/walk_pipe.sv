@@ -173,7 +173,7 @@ module walk_pipe
   // C2: read crossbar into the node register
   // ---------------------------------------------------------------------------
 
-  // The reserved node bits are left behind.
+  // The reserved node bits are not carried.
   always_comb begin
     selected_node = '0;
     for (int b = 0; b < BANKS; b++)

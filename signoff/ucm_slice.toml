@@ -11,6 +11,15 @@ odb   = "build/flow/results/asap7/ucm_slice/base/6_final.odb"
 gds   = "build/flow/results/asap7/ucm_slice/base/6_final.gds"
 
 # ==============================================================================
+# Power
+# ==============================================================================
+
+# Activity from the traffic of the workload run, leaving out the trie load
+[power]
+from_ns = "traffic_start_ns"
+to_ns   = "traffic_end_ns"
+
+# ==============================================================================
 # Macros
 # ==============================================================================
 

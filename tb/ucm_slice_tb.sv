@@ -1506,9 +1506,9 @@ module ucm_slice_tb;
     // STATUS follows the last response, or holds its reset value after a
     // lite reset
     read_register(REG_STATUS, status);
-    if ((kind & RESET_LITE) != 0 && lost && status != 0)
+    if ((kind & RESET_LITE) != 0 && status != 0)
       report_error($sformatf("STATUS reads %08h after the AXI4-Lite reset", status));
-    if (!lost && (status[0] || status[1] != (response == RESP_SLVERR)))
+    if ((kind & RESET_LITE) == 0 && !lost && (status[0] || status[1] != (response == RESP_SLVERR)))
       report_error($sformatf("STATUS reads %08h after a command answered %02b", status, response));
 
     read_entry(target, bank, row, seen, valid);
@@ -1543,7 +1543,6 @@ module ucm_slice_tb;
       $display("  seen   %064h", seen);
     end
     set_image(target, bank, row, seen);
-
   endtask
 
   // A read accepted just before a core reset, with its response held back by
@@ -1594,30 +1593,94 @@ module ucm_slice_tb;
     wait_cycles(8);
   endtask
 
-  // Staging words take byte strobes
+  // Staging words take byte strobes, checked on every byte of every word
   task automatic check_byte_strobes();
-    logic [31:0] first;
-    logic [31:0] second;
+    logic [31:0] data;
     logic [31:0] value;
     logic [31:0] unused_data;
+    logic [3:0]  strobe;
     logic [1:0]  response;
     logic [1:0]  unused_response;
     bit          lost;
     int          write_wait;
     int          read_wait;
 
-    first  = next_random(main_random_state);
-    second = next_random(main_random_state);
-    write_register(REG_STAGE0 + 12'd8, first);
-    lite_access(1'b1, REG_STAGE0 + 12'd8, second, 4'b0101, 1'b0, '0, response, unused_data, unused_response, lost,
-                write_wait, read_wait);
-    if (lost || response != RESP_OKAY)
-      report_error("STAGE2 write with byte strobes not answered OKAY");
-    stage_image[2] = {first[31:24], second[23:16], first[15:8], second[7:0]};
-    read_register(REG_STAGE0 + 12'd8, value);
-    if (value != stage_image[2])
-      report_error($sformatf("STAGE2 reads %08h after a write with byte strobes 0101, expected %08h", value,
-                             stage_image[2]));
+    for (int word = 0; word < 8; word++) begin
+      write_register(REG_STAGE0 + 12'(4 * word), next_random(main_random_state));
+      for (int half = 0; half < 2; half++) begin
+        strobe = half == 0 ? 4'b0101 : 4'b1010;
+        data   = next_random(main_random_state);
+        lite_access(1'b1, REG_STAGE0 + 12'(4 * word), data, strobe, 1'b0, '0, response, unused_data, unused_response,
+                    lost, write_wait, read_wait);
+        if (lost || response != RESP_OKAY)
+          report_error($sformatf("STAGE%0d write with byte strobes not answered OKAY", word));
+        for (int b = 0; b < 4; b++)
+          if (strobe[b])
+            stage_image[word][8 * b +: 8] = data[8 * b +: 8];
+        read_register(REG_STAGE0 + 12'(4 * word), value);
+        if (value != stage_image[word])
+          report_error($sformatf("STAGE%0d reads %08h after a write with byte strobes %04b, expected %08h", word, value,
+                                 strobe, stage_image[word]));
+      end
+    end
+  endtask
+
+  // The slave takes one read at a time, so a second read waits while the
+  // first one's data is held back by RREADY
+  task automatic check_one_read();
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    bit          first_done;
+    bit          second_accepted;
+    bit          second_done;
+    bit          drop;
+    int          edges;
+
+    @(negedge clk);
+    s_axil_rready  <= 1'b0;
+    s_axil_araddr  <= REG_STAGE0 + 12'd16;
+    s_axil_arvalid <= 1'b1;
+    do
+      @(posedge lite_clk);
+    while (!s_axil_arready);
+
+    @(negedge clk);
+    s_axil_araddr   <= REG_STAGE0 + 12'd20;
+    first_done      = 1'b0;
+    second_accepted = 1'b0;
+    second_done     = 1'b0;
+    edges           = 0;
+    while (!second_done && edges < LITE_ACCEPT_LIMIT) begin
+      @(posedge lite_clk);
+      edges++;
+      if (second_accepted && s_axil_rvalid && s_axil_rready) begin
+        second_done  = 1'b1;
+        second_value = s_axil_rdata;
+      end
+      if (!first_done && s_axil_rvalid && s_axil_rready) begin
+        first_done  = 1'b1;
+        first_value = s_axil_rdata;
+      end
+      drop = !second_accepted && s_axil_arready;
+      if (drop) begin
+        second_accepted = 1'b1;
+        if (!first_done)
+          report_error("a second read was accepted while the first read's data was held back");
+      end
+      @(negedge clk);
+      if (drop)
+        s_axil_arvalid <= 1'b0;
+      if (edges == 12)
+        s_axil_rready <= 1'b1;
+    end
+    @(negedge clk);
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready  <= 1'b1;
+    if (!second_done)
+      report_error("the second of two reads never completed");
+    else if (first_value != stage_image[4] || second_value != stage_image[5])
+      report_error($sformatf("two reads held back by RREADY returned %08h and %08h, expected %08h and %08h", first_value,
+                             second_value, stage_image[4], stage_image[5]));
   endtask
 
   // While a command's response is held back by BREADY, another write waits
@@ -1733,6 +1796,7 @@ module ucm_slice_tb;
     if (data != value)
       report_error($sformatf("a write to ID changed it from %08h to %08h", value, data));
     check_byte_strobes();
+    check_one_read();
     check_pending_command(targets[1], rows[1]);
 
     // A first word in each entry, and the command length from the W

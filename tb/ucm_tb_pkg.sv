@@ -1,5 +1,5 @@
 // =============================================================================
-// ucm_tb_pkg.sv: register map, field layouts and helpers for the testbench
+// ucm_tb_pkg.sv: register map, bench modes and functions of the testbench
 // =============================================================================
 
 package ucm_tb_pkg;
@@ -71,7 +71,7 @@ package ucm_tb_pkg;
   localparam int TRIGGER_READ    = 2;
 
   // ===========================================================================
-  // Helpers
+  // Functions
   // ===========================================================================
 
   function automatic logic [31:0] command_word(int target, int bank, int row, int slot, bit read);
