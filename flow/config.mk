@@ -1,0 +1,89 @@
+# ==============================================================================
+# config.mk: flow settings of the matcher slice
+# ==============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = ucm_slice
+export PLATFORM        = asap7
+export NUM_CORES       = 6
+
+export SDC_FILE        = $(FLOW_DIR)/ucm_slice.sdc
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+MACROS                 = fakeram7_256x256 fakeram_256x128 fakeram7_256x32
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# VERILOG_FILES and RESET_PORTS come from design.json by way of the project
+# Makefile. The first flavour named gives the flip-flops, ties and clock buffers.
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+
+# The stock full-adder map and the coarse ABC pass in synth give slow
+# arithmetic at this clock, so both are left out and ABC maps for delay.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1066.667
+
+# ==============================================================================
+# Corners
+# ==============================================================================
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# DIE_AREA and CORE_AREA, written by floorplan.py after synthesis
+-include $(WORK_HOME)/floorplan.mk
+
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/post_pdn.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Rows stop 1.08 um (four rows) from a macro and their ends get tap cells.
+# That also removes the rows under the south macros, which stand 1.08 um above
+# the core edge to keep their pins on the M4 tracks.
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export PLACE_DENSITY         = 0.60
+
+# Repair aims at the ECO revision's 90 ps, a quarter under the 120 ps limit
+export SLEW_MARGIN           = 25
+export CAP_MARGIN            = 10
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Hold repair leaves 5 ps of slack, towards the ECO revision's uncertainty
+export HOLD_SLACK_MARGIN     = 5

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# check_floorplan_fails.sh: floorplan check rejects broken inputs
+# ==============================================================================
+
+# Usage: tests/check_floorplan_fails.sh RESULTS_DIR DESIGN_JSON FLOORPLAN_MK
+set -euo pipefail
+
+results=$1
+design=$2
+floorplan=$3
+broken=$(dirname "$floorplan")/broken
+mkdir -p "$broken"
+
+# Runs the check on a placed database and a floorplan include, and passes only
+# if the check fails on the expected item
+expect_failure() {
+  local name=$1 placed=$2 plan=$3 item=$4
+  local log=$broken/$name.log
+  if openroad -python -exit scripts/check_floorplan.py \
+       --start "$results/2_1_floorplan.odb" --placed "$placed" \
+       --design "$design" --config flow/config.mk --floorplan "$plan" >"$log" 2>&1; then
+    echo "$name: the check passed a broken input"
+    exit 1
+  fi
+  if ! grep -q "^FAIL  .*$item" "$log"; then
+    echo "$name: the check failed, but not on '$item' (see $log)"
+    exit 1
+  fi
+  echo "$name: rejected as expected"
+}
+
+# Wrong utilization in the floorplan settings
+sed 's/^FLOORPLAN_UTILIZATION .*/FLOORPLAN_UTILIZATION  = 52.00/' "$floorplan" >"$broken/floorplan.mk"
+expect_failure utilization "$results/3_place.odb" "$broken/floorplan.mk" "planned utilization"
+
+# One south node bank turned to R0 in place
+openroad -python -exit /dev/stdin >"$broken/turn.log" 2>&1 <<EOF
+import odb
+db = odb.read_db(odb.dbDatabase.create(), "$results/3_place.odb")
+block = db.getChip().getBlock()
+banks = [i for i in block.getInsts() if i.getMaster().getName() == "fakeram7_256x256"]
+bank = min(banks, key=lambda i: (i.getBBox().yMin(), i.getBBox().xMin()))
+x, y = bank.getBBox().xMin(), bank.getBBox().yMin()
+bank.setPlacementStatus("PLACED")
+bank.setOrient("R0")
+bank.setLocation(x, y)
+bank.setPlacementStatus("FIRM")
+odb.write_db(db, "$broken/turned.odb")
+EOF
+expect_failure orientation "$broken/turned.odb" "$floorplan" "oriented"
