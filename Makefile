@@ -92,7 +92,7 @@ clean:
 # Continuous integration
 # ==============================================================================
 
-.PHONY: ci model-check function
+.PHONY: ci model-check function timing-place check-vt check-vt-fails
 
 model-check:
 	$(PYTHON) -m unittest discover -s tests
@@ -108,3 +108,18 @@ ci: model-check function
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) early
+
+# Slow-corner timing of the placed database in each mode
+timing-place:
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode ODB=$(RESULTS)/3_place.odb $(OPENROAD) -exit scripts/placed_timing.tcl \
+	    > $(REPORTS)/placed_timing_$$mode.txt || exit 1; \
+	  grep -E "^(wns|tns)" $(REPORTS)/placed_timing_$$mode.txt; \
+	done
+
+# SLVT share of the placed cells, and the same check refusing a 5% limit
+check-vt:
+	$(OPENROAD) -python -exit scripts/vt_share.py $(RESULTS)/3_place.odb
+
+check-vt-fails:
+	! $(OPENROAD) -python -exit scripts/vt_share.py $(RESULTS)/3_place.odb 5

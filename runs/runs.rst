@@ -1,0 +1,26 @@
+===============================================================================
+Huntly-UCM matcher slice runs
+===============================================================================
+
+1. Table of runs
+================
+
+The table below lists every flow run that decided something. Setup figures
+are at SS (0.63 V, 100 C) with ideal clocks and placement parasitics, so they
+are estimates until a clock tree exists. Hold, overflow and DRC count need a
+clock tree and routing, which no run has reached yet, and are marked "none".
+Area is the standard-cell and macro area after detailed placement.
+
+======== ========== ====== ======== ======== ==== ========= ==== ===========
+Run      Stage      Mode   WNS (ps) TNS (ps) Hold Overflow  DRC  Area (um2)
+======== ========== ====== ======== ======== ==== ========= ==== ===========
+place1   placement  func   -14.5    -26.2    none none      none 37,537
+place1   placement  shift  0.0      0.0      none none      none 37,537
+======== ========== ====== ======== ======== ==== ========= ==== ===========
+
+2. Records
+==========
+
+Each decisive run has a record in this folder.
+
+- ``place1.rst``: the first full synthesis, floorplan and placement.
