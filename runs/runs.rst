@@ -24,3 +24,4 @@ place1   placement  shift  0.0      0.0      none none      none 37,537
 Each decisive run has a record in this folder.
 
 - ``place1.rst``: the first full synthesis, floorplan and placement.
+- ``synth_pipes.rst``: cell count and rate at 4, 5 and 6 walk pipes.

@@ -29,8 +29,8 @@ parasitics and are estimates.
 | Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe | bench `longpath` |
 | Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request (hits and misses) | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | bench `latency` |
-| Size | about 50,000 cells | 62,467 logic cells, 69,297 in all | place1 synthesis |
-| Walk pipes | 4 to 8 | 6 (the fewest that meet 4.5 steps per cycle) | place1 |
+| Size | about 50,000 cells | 63,182 logic cells, 70,053 in all (26% over) | synth_pipes, commit c610c79 |
+| Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | synth_pipes |
 | Core clock 937.5 MHz, func at SS | WNS 0 at sign-off; -53 ps at placement | -14.5 ps, TNS -26.2 ps at placement | place1 |
 | Scan shift 100 MHz at SS | WNS 0 | 0.0 ps at placement | place1 |
 | Setup and hold uncertainty | 35 ps, 5 ps, plus 20 ps between the clocks | in the SDC; `signoff --early` sdc check passes | place1 |
