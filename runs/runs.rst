@@ -7,8 +7,9 @@ Huntly-UCM matcher slice runs
 
 The table below lists every flow run that decided something. Setup figures
 are at SS (0.63 V, 100 C) with ideal clocks and placement parasitics, so they
-are estimates until a clock tree exists. Hold, overflow and DRC count need a
-clock tree and routing, which no run has reached yet, and are marked "none".
+are estimates until a clock tree exists. Figures that a run did not reach
+are marked "none". The cts1 setup figure is the flow's own report after the
+tree, with propagated clocks.
 Area is the standard-cell and macro area after detailed placement.
 
 ======== ========== ====== ======== ======== ==== ========= ==== ===========
@@ -16,6 +17,8 @@ Run      Stage      Mode   WNS (ps) TNS (ps) Hold Overflow  DRC  Area (um2)
 ======== ========== ====== ======== ======== ==== ========= ==== ===========
 place1   placement  func   -14.5    -26.2    none none      none 37,537
 place1   placement  shift  0.0      0.0      none none      none 37,537
+cts1     global     func   -219.8   -7,081   none 0         none not read
+         route
 ======== ========== ====== ======== ======== ==== ========= ==== ===========
 
 2. Records
@@ -25,3 +28,4 @@ Each decisive run has a record in this folder.
 
 - ``place1.rst``: the first full synthesis, floorplan and placement.
 - ``synth_pipes.rst``: cell count and rate at 4, 5 and 6 walk pipes.
+- ``cts1.rst``: an exploratory clock tree and global route of place1.

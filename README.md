@@ -57,7 +57,10 @@ The slice is not signed off. What is closed and open at this commit:
   floorplan check and its failing cases; `signoff --early` on the placed
   database.
 - Open: the refill arbiter path (-14.5 ps at placement); the cell count,
-  25% over the estimate; routability at placement (RUDY congestion 1.05);
+  26% over the estimate; routability, which read 1.05 RUDY congestion at
+  placement, although an exploratory global route (run cts1) had no
+  overflow; the clock tree, which in run cts1 put the SRAMs on their own
+  tree, reached 490 ps of insertion and needed 3,356 hold buffers;
   scan stitching, clock trees, routing, GDS and the full sign-off; coverage;
   the four-state simulation; the RTL freeze; the ECO revision.
 - Not measurable at the ports, so not reported: key-store occupancy and the
