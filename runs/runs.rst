@@ -17,6 +17,8 @@ Run      Stage      Mode   WNS (ps) TNS (ps) Hold Overflow  DRC  Area (um2)
 ======== ========== ====== ======== ======== ==== ========= ==== ===========
 place1   placement  func   -14.5    -26.2    none none      none 37,537
 place1   placement  shift  0.0      0.0      none none      none 37,537
+place2   placement  func   -24.2    -91.6    none none      none 37,611
+place2   placement  shift  0.0      0.0      none none      none 37,611
 cts1     global     func   -219.8   -7,081   none 0         none not read
          route
 ======== ========== ====== ======== ======== ==== ========= ==== ===========
@@ -27,5 +29,7 @@ cts1     global     func   -219.8   -7,081   none 0         none not read
 Each decisive run has a record in this folder.
 
 - ``place1.rst``: the first full synthesis, floorplan and placement.
+- ``place2.rst``: the CI run of commit c610c79, the first placement of a
+  committed netlist.
 - ``synth_pipes.rst``: cell count and rate at 4, 5 and 6 walk pipes.
 - ``cts1.rst``: an exploratory clock tree and global route of place1.

@@ -7,21 +7,21 @@ the category and action of the deepest matching rule, or a continuation
 pointer into the chip's DRAM trie. It is one flat level in ASAP7 at
 937.5 MHz, with 12 SRAM macros and six walk pipes.
 
-![Placed layout of run place1](runs/placed.png)
+![Placed layout of run place2](runs/placed.png)
 
-Placed layout of run place1: node banks and key stores in blue along the
+Placed layout of run place2: node banks and key stores in blue along the
 north and south edges, the start-node table (west) and result table (east)
 in the central band, standard cells in grey, the four M7 feedthrough bands
-outlined in green.
+outlined in green. The picture is drawn from the database by
+`scripts/layout_picture.py`.
 
 ## Targets and measured results
 
 The table below gives each target of the specification against its measured
-figure and the run that gave it. Function figures are from signoff's function checks on commit 65ce84e. Layout
-figures are from run place1 (`runs/place1.rst`), whose netlist predates the
-walk-core size cuts of that commit; a placement of a committed netlist is the
-next run. Setup figures at placement use ideal clocks and placement
-parasitics and are estimates.
+figure and the run that gave it. Function figures are from signoff's function checks on commit 65ce84e, whose
+RTL and testbench are unchanged since. Size and layout figures are from run
+place2 (`runs/place2.rst`), the CI run of commit c610c79. Setup figures at
+placement use ideal clocks and placement parasitics and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,15 +29,15 @@ parasitics and are estimates.
 | Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe | bench `longpath` |
 | Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request (hits and misses) | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | bench `latency` |
-| Size | about 50,000 cells | 63,182 logic cells, 70,053 in all (26% over) | synth_pipes, commit c610c79 |
+| Size | about 50,000 cells | 63,182 logic cells, 70,053 in all (26% over) | place2, synth_pipes |
 | Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | synth_pipes |
-| Core clock 937.5 MHz, func at SS | WNS 0 at sign-off; -53 ps at placement | -14.5 ps, TNS -26.2 ps at placement | place1 |
-| Scan shift 100 MHz at SS | WNS 0 | 0.0 ps at placement | place1 |
-| Setup and hold uncertainty | 35 ps, 5 ps, plus 20 ps between the clocks | in the SDC; `signoff --early` sdc check passes | place1 |
-| Port budgets | 430, 530 and 1,070 ps | in the SDC; `signoff --early` sdc and constrained pass | place1 |
-| Outline | 1.6:1 at 46% starting utilization | 1.5998 at 46.00% (356.8 x 224.6 um die) | place1 |
-| M7 reservation | a third of the tracks free, in four bands | bands obstructed, nothing on M7 inside them | place1, `make check-floorplan` |
-| SLVT cells | under 28% | 6.1% | place1, `make check-vt` |
+| Core clock 937.5 MHz, func at SS | WNS 0 at sign-off; -53 ps at placement | -24.2 ps, TNS -91.6 ps at placement | place2 |
+| Scan shift 100 MHz at SS | WNS 0 | 0.0 ps at placement | place2 |
+| Setup and hold uncertainty | 35 ps, 5 ps, plus 20 ps between the clocks | in the SDC; `signoff --early` sdc check passes | place2 |
+| Port budgets | 430, 530 and 1,070 ps | in the SDC; `signoff --early` sdc and constrained pass | place2 |
+| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.2 x 224.6 um die) | place2 |
+| M7 reservation | a third of the tracks free, in four bands | bands obstructed, nothing on M7 inside them | place2, `make check-floorplan` |
+| SLVT cells | under 28% | 6.8% | place2, `scripts/vt_share.py` |
 | Max transition | 120 ps (90 ps in the ECO revision) | not measured | none routed |
 | Hold at FF | met, 5 ps uncertainty | not measured | none routed |
 | Hold buffers | under 10% of cell area | not measured | none routed |
@@ -56,7 +56,7 @@ The slice is not signed off. What is closed and open at this commit:
   with the designed floorplan, pins, M7 bands, grid and scan swap; the
   floorplan check and its failing cases; `signoff --early` on the placed
   database.
-- Open: the refill arbiter path (-14.5 ps at placement); the cell count,
+- Open: the refill request register (-24.2 ps at placement); the cell count,
   26% over the estimate; routability, which read 1.05 RUDY congestion at
   placement, although an exploratory global route (run cts1) had no
   overflow; the clock tree, which in run cts1 put the SRAMs on their own
