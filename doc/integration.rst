@@ -74,8 +74,19 @@ are assumed to be driven by ``BUFx4_ASAP7_75t_L`` and outputs to carry 10 fF.
 The slice keeps four vertical M7 bands free for the chip's feedthrough
 buses. Each band is one twelfth of the core width, centred at one eighth,
 three eighths, five eighths and seven eighths of the core width. No slice
-wire, via or strap uses M7 inside them. The band coordinates of the current
-floorplan are recorded in the run record of the placement run that made it.
+wire, via or strap uses M7 inside them. The bands of the current floorplan
+(die 357.210 x 224.640 um, core from x = 2.160 to 355.050 um, run place2) are
+listed below, in um from the die's west edge, each running the full core
+height.
+
+===== ========= =========
+Band  West edge East edge
+===== ========= =========
+1     31.57     60.97
+2     119.79    149.19
+3     208.01    237.41
+4     296.23    325.63
+===== ========= =========
 
 4.3 Supply
 ----------
