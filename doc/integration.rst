@@ -82,10 +82,10 @@ height.
 ===== ========= =========
 Band  West edge East edge
 ===== ========= =========
-1     31.57     60.97
-2     119.79    149.19
-3     208.01    237.41
-4     296.23    325.63
+1     31.57     60.98
+2     119.79    149.20
+3     208.01    237.42
+4     296.24    325.64
 ===== ========= =========
 
 4.3 Supply
