@@ -77,6 +77,10 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export PLACE_DENSITY         = 0.60
 
+# Global routing of the placed slice showed no overflow with or without the
+# placer's routability passes, which cost four minutes
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Repair aims at the ECO revision's 90 ps, a quarter under the 120 ps limit
 export SLEW_MARGIN           = 25
 export CAP_MARGIN            = 10

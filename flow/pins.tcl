@@ -9,17 +9,13 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# South gap: between the second and third node banks of the south row
-set banks {}
+# The south gap lies between the second and third node banks of the south row
+set core     [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set south    {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    lappend banks [$inst getBBox]
-  }
-}
-set lowest [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
-set south  {}
-foreach box $banks {
-  if {[$box yMin] == $lowest} {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [$box yMax] < $middle_y} {
     lappend south [list [$box xMin] [$box xMax]]
   }
 }

@@ -152,11 +152,11 @@ set_input_delay  {*}$lite_clock -min 0                 $scan_lite_inputs
 set_output_delay {*}$lite_clock -max $scan_lite_budget $scan_lite_outputs
 set_output_delay {*}$lite_clock -min 0                 $scan_lite_outputs
 
-# scan_en reaches the flip-flops and clock gates of both domains
+# scan_en reaches the flip-flops and clock gates of both domains. It counts
+# from clk alone, whose edges meet those of lite_clk, so that it is held to
+# the core period and not to the later lite_clk budget.
 set_input_delay  {*}$core_clock -max $scan_core_budget [get_ports scan_en]
 set_input_delay  {*}$core_clock -min 0                 [get_ports scan_en]
-set_input_delay  {*}$lite_clock -max $scan_lite_budget [get_ports scan_en] -add_delay
-set_input_delay  {*}$lite_clock -min 0                 [get_ports scan_en] -add_delay
 
 # ==============================================================================
 # Resets
