@@ -1217,16 +1217,22 @@ module ucm_slice_tb;
   // ===========================================================================
 
   task automatic run_stream(input string name, input int mode, input int gap_percent, input int results);
+    int sent_before;
+    int seen_before;
     load_case(name);
     load_image();
+    next_request         = 0;
+    beat_cursor          = 0;
+    sent_before          = requests_sent;
+    seen_before          = results_seen;
     result_mode          = results;
     result_ready_percent = 60;
     traffic_mode         = mode;
     traffic_gap_percent  = gap_percent;
     traffic_on           = 1'b1;
-    wait_requests_sent(request_total);
+    wait_requests_sent(sent_before + request_total);
     wait_all_results();
-    $display("%s: %0d requests, %0d results", name, request_total, results_seen);
+    $display("%s: %0d requests, %0d results", name, request_total, results_seen - seen_before);
   endtask
 
   // ===========================================================================
@@ -1403,14 +1409,19 @@ module ucm_slice_tb;
     traffic_loop = 1'b1;
     traffic_on   = 1'b1;
 
-    for (int round = 0; round < RESET_ROUNDS; round++) begin
-      // Random start, then results held back so that walks finish and wait
+    for (int round = 0; round <= RESET_ROUNDS; round++) begin
+      // Random start, then results held back so that walks finish and wait.
+      // The last round keeps the results flowing, so that the reset meets
+      // walks that are stepping and refilling.
       lite_activity(200 + int'(next_random(main_random_state) % 1000));
-      result_mode = RESULT_STALL;
-      lite_activity(200 + int'(next_random(main_random_state) % 600));
+      if (round < RESET_ROUNDS) begin
+        result_mode = RESULT_STALL;
+        lite_activity(200 + int'(next_random(main_random_state) % 600));
+      end
       if ((kind & RESET_CORE) != 0)
         write_register(REG_DRAIN, 32'h1);
-      $display("cycle %0d: round %0d, %0d requests outstanding, results stalled", cycle, round, outstanding.size());
+      $display("cycle %0d: round %0d, %0d requests outstanding, results %s", cycle, round, outstanding.size(),
+               result_mode == RESULT_STALL ? "stalled" : "flowing");
 
       // The AXI4-Lite reset cuts a readback command short. A core reset comes
       // with the port idle, because a pending command would hold off the
@@ -1750,6 +1761,51 @@ module ucm_slice_tb;
     wait_cycles(8);
   endtask
 
+  // COMMAND and DRAIN take only full-word writes. A command written with
+  // fewer strobes is answered SLVERR and leaves its entry unchanged, and
+  // COMMAND reads as 0.
+  task automatic check_full_word_registers(input int target, input int bank, input int row, input logic [3:0] strobe);
+    logic [255:0] old_word;
+    logic [255:0] new_word;
+    logic [255:0] seen;
+    logic [31:0]  value;
+    logic [31:0]  unused_data;
+    logic [1:0]   response;
+    logic [1:0]   unused_response;
+    bit           lost;
+    bit           valid;
+    int           write_wait;
+    int           read_wait;
+
+    old_word = image_word(target, bank, row);
+    do
+      new_word = random_entry(target);
+    while (new_word == old_word);
+    if (target == TARGET_NODE)
+      stage_word(new_word);
+    else
+      write_register(REG_STAGE0, new_word[31:0]);
+
+    lite_access(1'b1, REG_COMMAND, command_word(target, bank, row, 0, 1'b0), strobe, 1'b0, '0, response, unused_data,
+                unused_response, lost, write_wait, read_wait);
+    if (lost || response != RESP_SLVERR)
+      report_error($sformatf("%s command with strobes %04b answered %s", target_name(target), strobe,
+                             lost ? "nothing" : $sformatf("%02b", response)));
+    read_entry(target, bank, row, seen, valid);
+    if (valid && seen != old_word)
+      report_error($sformatf("%s command with strobes %04b changed its entry", target_name(target), strobe));
+
+    lite_access(1'b1, REG_DRAIN, 32'h1, strobe, 1'b0, '0, response, unused_data, unused_response, lost, write_wait,
+                read_wait);
+    if (lost || response != RESP_SLVERR)
+      report_error($sformatf("DRAIN write with strobes %04b answered %s", strobe,
+                             lost ? "nothing" : $sformatf("%02b", response)));
+
+    read_register(REG_COMMAND, value);
+    if (value != 0)
+      report_error($sformatf("COMMAND reads %08h", value));
+  endtask
+
   task automatic run_command_reset();
     logic [1:0]  response;
     logic [31:0] value;
@@ -1806,6 +1862,9 @@ module ucm_slice_tb;
       span[t] = int'(lite_response_cycle - lite_write_cycle);
       $display("%s command: BVALID %0d clk cycles after the W handshake", target_name(targets[t]), span[t]);
     end
+    check_full_word_registers(targets[0], banks[0], rows[0], 4'b0111);
+    check_full_word_registers(targets[1], banks[1], rows[1], 4'b1110);
+    check_full_word_registers(targets[2], banks[2], rows[2], 4'b0000);
 
     // Each reset in every clk cycle from the W handshake to BVALID
     for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
@@ -1867,7 +1926,11 @@ module ucm_slice_tb;
       "latency":       run_latency();
       "update":        run_update();
       "order":         run_stream("order", TRAFFIC_FULL, 0, RESULT_STRESS);
-      "keys":          run_stream("keys", TRAFFIC_RANDOM, 30, RESULT_RANDOM);
+      "keys": begin
+        run_stream("keys", TRAFFIC_RANDOM, 30, RESULT_RANDOM);
+        run_stream("long_hosts", TRAFFIC_RANDOM, 30, RESULT_RANDOM);
+        run_stream("cut_paths", TRAFFIC_FULL, 0, RESULT_RANDOM);
+      end
       "continuation":  run_stream("continuation", TRAFFIC_RANDOM, 30, RESULT_RANDOM);
       "refill_end":    run_stream("refill_end", TRAFFIC_FULL, 0, RESULT_ALWAYS);
       "reset_core":    run_reset(RESET_CORE);

@@ -450,6 +450,78 @@ def keys_case():
 
 
 # =============================================================================
+# Hostnames that end in the fourth beat or later
+# =============================================================================
+
+EDGE_SUFFIX = ".edge-records.nested.records.regional.service.example.net"
+
+
+def host_chain(source, length):
+    """Random hostname labels of length bytes, each label under 64 bytes."""
+    text = ""
+    while len(text) < length:
+        text += "." if len(text) % 40 == 39 else source.choice("abcdefghijklmnopqrstuvwxyz0123456789-")
+    return text
+
+
+def long_hosts_case():
+    """A slash at every offset of the fourth beat and at the edges of later ones.
+
+    Each hostname is the tail of one long name, so the keys are prefixes of
+    one another and share a single chain of nodes, and each has its own
+    exact-host rule. Each is sent with a path that ends in the slash's own
+    beat, with a path that runs on into the next beat, and alone.
+    """
+    source = random.Random(46)
+    chain = host_chain(source, 256)
+    lengths = list(range(90, 136)) + [159, 160, 161, 191, 192, 193, 223, 224, 225, 250, 255, 256]
+    rules = [suffix_rule(EDGE_SUFFIX, "news", ALLOW), suffix_rule(".example.net", "shop", WARN)]
+    requests = []
+    for number, length in enumerate(lengths):
+        host = chain[len(chain) + len(EDGE_SUFFIX) - length:] + EDGE_SUFFIX
+        flow = 0x0600 + number % 4
+        if length <= 128:
+            rules.append(Rule(build_key(host.encode())[0], 0x600 + number, BLOCK))
+        room = 31 - length % 32
+        requests.append(Request(flow, host + "/" + "q" * source.randint(0, room)))
+        requests.append(Request(flow, host + long_path(source, source.randint(33, 60))))
+        requests.append(Request(flow, host.upper() if number % 5 == 0 else host))
+
+    image = TrieImage()
+    return assemble("long_hosts", image.build(rules), requests)
+
+
+# =============================================================================
+# Paths that reach the hostname's first row
+# =============================================================================
+
+def cut_paths_case():
+    """Keys of 100 to 170 bytes from hostnames that start in either half of a row.
+
+    The path's last row is the row that holds the hostname's first bytes, so
+    the key builder writes it around the hostname's bytes. Rules along each
+    path make a wrong byte anywhere in the key change the result.
+    """
+    source = random.Random(47)
+    chain = host_chain(source, 100)
+    stem = "".join(source.choice("abcdefghijklmnopqrstuvwxyz0123456789-_/.") for _ in range(200))
+    rules = [suffix_rule(".example.net", "shop", WARN)]
+    requests = []
+    for number, length in enumerate((16, 20, 31, 33, 48, 63, 88, 95)):
+        host = chain[len(chain) + 12 - length:] + ".example.net"
+        rules.append(host_rule(host, "news", ALLOW))
+        for depth in (10, 40, 70, 100):
+            if length + depth <= 128:
+                rules.append(Rule(build_key((host + "/" + stem[:depth - 1]).encode())[0], 0x700 + depth, BLOCK))
+        flow = 0x0700 + number % 4
+        for key_bytes in (100, 112, 120, 124, 127, 128, 129, 140, 170):
+            requests.append(Request(flow, host + "/" + stem[:key_bytes - length - 1]))
+
+    image = TrieImage()
+    return assemble("cut_paths", image.build(rules), requests)
+
+
+# =============================================================================
 # Order within a flow
 # =============================================================================
 
@@ -785,6 +857,8 @@ def all_cases():
         longpath_case(catalogue, image_writes),
         latency_case(),
         keys_case(),
+        long_hosts_case(),
+        cut_paths_case(),
         order_case(),
         continuation_case(),
         refill_end_case(),
