@@ -40,7 +40,7 @@ ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 UNMATCHED    = grep -HE "WARNING STA-0(366|363|349|361|351|354|138)\]" $(1) && \
                  { echo "constraint names an object that does not exist"; exit 1; } || true
 
-.PHONY: ci-place synth floorplan place check-floorplan check-floorplan-fails early clean
+.PHONY: ci-place synth floorplan place cts grt route finish gds check-floorplan check-floorplan-fails early clean
 
 # The CI stage: the flow through placement and the checks on its result
 ci-place:
@@ -69,6 +69,24 @@ floorplan:
 place:
 	$(ORFS) do-place
 	@$(call UNMATCHED,$(LOGS)/3_*.log)
+
+cts:
+	$(ORFS) do-cts
+	@$(call UNMATCHED,$(LOGS)/4_*.log)
+
+grt:
+	$(ORFS) do-5_1_grt
+	@$(call UNMATCHED,$(LOGS)/5_1_grt.log)
+
+route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish:
+	$(ORFS) do-finish
+	@$(call UNMATCHED,$(LOGS)/6_report.log)
+
+gds:
+	$(ORFS) do-gds
 
 # ==============================================================================
 # Checks
@@ -99,14 +117,16 @@ model-check:
 	$(PYTHON) tests/gen_cases.py --check
 
 function:
-	signoff run signoff/ucm_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff-function
+	signoff run signoff/ucm_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-function
 
-ci: model-check function
+ci: model-check function four-state four-state-fails
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-fails
 	$(MAKE) early
 
 # Slow-corner timing of the placed database in each mode
@@ -123,3 +143,119 @@ check-vt:
 
 check-vt-fails:
 	! $(OPENROAD) -python -exit scripts/vt_share.py $(RESULTS)/3_place.odb 5
+
+# ==============================================================================
+# Four-state simulation
+# ==============================================================================
+
+.PHONY: four-state four-state-netlist four-state-fails
+
+# Icarus from unknown flip-flops, on the RTL and on a netlist, and the same
+# check refusing a counter without its reset
+four-state:
+	$(PYTHON) scripts/four_state.py --out build/four_state
+
+four-state-netlist:
+	$(PYTHON) scripts/four_state.py --out build/four_state_netlist --netlist $(RESULTS)/6_final.v
+
+four-state-fails:
+	tests/four_state_fails.sh build/four_state_fails
+
+# ==============================================================================
+# Targets of the routed level
+# ==============================================================================
+
+.PHONY: check-layout check-layout-fails clock-targets eco-candidates timing-targets-fails \
+        route-usage power-sources check-floorplan-final
+
+FINAL_ODB   := $(RESULTS)/6_final.odb
+FINAL_SPEF  := $(RESULTS)/6_final.spef
+
+# M7 bands, hold buffers and SLVT share of the routed database
+check-layout:
+	$(OPENROAD) -python -exit scripts/check_layout.py $(FINAL_ODB)
+
+check-layout-fails:
+	tests/check_layout_fails.sh $(FINAL_ODB) $(WORK_HOME)/broken/layout
+
+# Clock skew and insertion at SS, and the ECO revision's candidates, on the
+# final parasitics
+clock-targets:
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) OUT=$(REPORTS)/clock_targets \
+	  $(OPENROAD) -exit scripts/clock_targets.tcl | tee $(REPORTS)/clock_targets.txt
+
+eco-candidates:
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) OUT=$(REPORTS)/eco_candidates \
+	  $(OPENROAD) -exit scripts/eco_candidates.tcl | tee $(REPORTS)/eco_candidates.txt
+
+timing-targets-fails:
+	tests/timing_targets_fails.sh $(FINAL_ODB) $(WORK_HOME)/broken/timing $(FINAL_SPEF)
+
+# Outline, macros, pins, bands and chains of the routed database
+check-floorplan-final:
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --start $(RESULTS)/2_1_floorplan.odb --placed $(FINAL_ODB) \
+	  --design $(DESIGN_JSON) --config flow/config.mk --floorplan $(WORK_HOME)/floorplan.mk
+
+# Global-route usage over the macro rows and the band
+route-usage:
+	$(OPENROAD) -python -exit scripts/route_usage.py $(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide \
+	  $(wildcard $(REPORTS)/congestion.rpt) | tee $(REPORTS)/route_usage.txt
+
+# IR feed points on the M7 straps of the routed database
+power-sources:
+	$(OPENROAD) -python -exit scripts/power_sources.py $(FINAL_ODB) signoff/ucm_slice.sources.toml
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: signoff flow-to-gds signoff-checks
+
+# The level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks. Every check runs, and the target fails if any failed.
+signoff:
+	$(MAKE) flow-to-gds
+	$(MAKE) signoff-checks
+
+flow-to-gds:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) finish
+	$(MAKE) gds
+
+OWN_CHECKS = check-floorplan-final scan-shift-final check-layout check-layout-fails clock-targets eco-candidates \
+             timing-targets-fails route-usage four-state four-state-fails four-state-netlist
+
+signoff-checks:
+	$(MAKE) power-sources
+	failed=""; \
+	signoff run signoff/ucm_slice.toml -j 4 --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# ==============================================================================
+# Scan shift
+# ==============================================================================
+
+.PHONY: scan-shift scan-shift-fails scan-shift-final
+
+# Shift through every chain of the placed netlist, and the same simulation
+# refusing a moved SI, a scan enable held low and a closed clock gate
+scan-shift:
+	printf 'read_db %s\nwrite_verilog %s\n' $(RESULTS)/3_place.odb $(WORK_HOME)/3_place.v | $(OPENROAD) -no_splash -exit
+	$(PYTHON) scripts/scan_shift.py $(WORK_HOME)/3_place.v --out $(WORK_HOME)/scan_shift
+
+scan-shift-fails:
+	PYTHON=$(PYTHON) tests/scan_shift_fails.sh $(WORK_HOME)/3_place.v $(WORK_HOME)/broken/scan_shift
+
+scan-shift-final:
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v --out $(WORK_HOME)/scan_shift_final

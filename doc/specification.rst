@@ -360,6 +360,15 @@ the ``lite_clk`` flip-flops. No chain crosses a domain. Clock gates are
 enable on ``scan_en``. Each context, each staging-buffer word and each pipe
 stage register group has its own gate.
 
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The core flip-flops
+are cut into seven strips of equal count from west to east, in chain order,
+and each chain runs north through the west half of its strip and back south
+through the east half, so that it starts and ends near the south pins. The
+chain lengths follow the placement and differ by at most one. During shift
+both clocks run on the same 100 MHz edges, the enable overrides every D
+input and every clock gate's enable, and ``scan_out[i]`` gives the bit
+shifted in L cycles earlier, inverted when the chain length L is odd.
+
 7. Floorplan
 ============
 
@@ -427,11 +436,23 @@ Both clocks enter at the south centre. The trees use LVT buffers, and the
 SRAM clock pins are balanced with the flip-flop tree. The budget is under
 40 ps of skew among flip-flops at SS and about 300 ps of insertion delay.
 
+The tree builder makes the flip-flop and clock-gate tree of each clock, sized
+with M5 wire parasitics, and clock nets route on M4 and above. The SRAM clock
+pins are taken off the clock net before the tree is built, since the builder
+would give them a macro tree of their own and delay the flip-flop tree to
+match it. Each group of SRAM clock pins within 30 um of each other then gets
+its own branch from the ``clk`` port: a buffer every 40 um on the way, and
+buffers beside the pins until the SRAM clock reaches the mean arrival at the
+flip-flops. Buffers at the root of the ``lite_clk`` tree bring its mean
+arrival to within 10 ps of the core tree's, so that paths between the clocks
+see only the skew of the two trees.
+
 8. Timing targets
 =================
 
 The slice is signed off at SS (0.63 V, 100 C) with 5% OCV and 10% on the
-macros, whose views are typical only, and hold is also met at FF. The targets
+macros, whose views are typical only, and hold is also met at FF. The slice
+is one flat level, so its sign-off timing is the flat timing. The targets
 are listed below.
 
 ============================= ===============================================

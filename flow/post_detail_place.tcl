@@ -1,6 +1,8 @@
 # ==============================================================================
-# post_detail_place.tcl: legal cells and macros
+# post_detail_place.tcl: scan chains, then legal cells and macros
 # ==============================================================================
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # check_placement stops the stage (DPL-0033) on any instance off its row, off
 # the site grid or overlapping another

@@ -22,6 +22,12 @@ TABLE  = "fakeram7_256x32"
 PLAIN_FLOP = "DFFHQNx1"
 SCAN_FLOP  = "SDFHx1"
 
+# Scan chains: 0 to 6 on the core clock, 7 on the AXI4-Lite clock
+CHAINS      = 8
+LITE_CHAIN  = 7
+CORE_CLOCK  = "clk"
+LITE_CLOCK  = "lite_clk"
+
 # Pin edge and layer by interface
 PIN_SIDES = [
     ("s_axis_req_", "west",  "M4"),
@@ -376,6 +382,125 @@ def check_scan(placed, design):
           f"{len(left)} left" + (f", first {left[0]})" if left else ")"))
     unreached = [i.getName() for i in scan if not driven_by_port(i.findITerm("SE").getNet(), "scan_en")]
     check(not unreached, f"every scan enable on scan_en ({len(unreached)} not)")
+
+    check_chains(placed, synchronizers)
+
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+def clock_ports(net, known):
+    if net.getName() in known:
+        return known[net.getName()]
+    ports = {bterm.getName() for bterm in net.getBTerms()}
+    for driver in net.getITerms():
+        if not driver.isOutputSignal():
+            continue
+        inst = driver.getInst()
+        if inst.getMaster().findMTerm("GCLK") is not None:
+            source = inst.findITerm("CLK")
+        elif is_buffer(inst.getMaster(), inverting=True):
+            source = next(i for i in inst.getITerms() if i.isInputSignal())
+        else:
+            ports.add(inst.getName())
+            continue
+        if source.getNet() is not None:
+            ports |= clock_ports(source.getNet(), known)
+    known[net.getName()] = ports
+    return ports
+
+
+def has_load(output):
+    net = output.getNet()
+    return net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0)
+
+
+def chain_loads(net):
+    """SI pins and scan outputs that a net reaches through buffers"""
+    found = [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SI":
+            found.append(inst)
+        elif is_buffer(inst.getMaster()):
+            output = next((i for i in inst.getITerms() if i.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                found += chain_loads(output.getNet())
+    return found
+
+
+def trace_chain(placed, chain):
+    """Flip-flops from scan_in[chain] to scan_out[chain], and what broke the trace"""
+    flops = []
+    names = set()
+    bterm = placed.findBTerm(f"scan_in[{chain}]")
+    net = bterm.getNet() if bterm else None
+    while net is not None:
+        loads = chain_loads(net)
+        if len(loads) != 1:
+            return flops, f"{net.getName()} reaches {len(loads)} SI pins or scan outputs"
+        if isinstance(loads[0], str):
+            end = loads[0]
+            return flops, None if end == f"scan_out[{chain}]" else f"ends at {end}"
+        flop = loads[0]
+        if flop.getName() in names:
+            return flops, f"loops at {flop.getName()}"
+        flops.append(flop)
+        names.add(flop.getName())
+        net = flop.findITerm("QN").getNet()
+    return flops, "an open net"
+
+
+def check_chains(placed, synchronizers):
+    scan = {i.getName() for i in placed.getInsts() if i.getMaster().findMTerm("SI") is not None}
+
+    chains = []
+    known = {}
+    for chain in range(CHAINS):
+        flops, broken = trace_chain(placed, chain)
+        domains = set()
+        for flop in flops:
+            domains |= clock_ports(flop.findITerm("CLK").getNet(), known)
+        expected = {LITE_CLOCK} if chain == LITE_CHAIN else {CORE_CLOCK}
+        check(broken is None, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] "
+              f"({len(flops)} flip-flops" + (f", broken: {broken})" if broken else ")"))
+        check(domains == expected, f"chain {chain} clocked from {' and '.join(sorted(domains)) or 'nothing'}, "
+              f"{' '.join(expected)} expected")
+        chains.append([flop.getName() for flop in flops])
+
+    lengths = [len(flops) for chain, flops in enumerate(chains) if chain != LITE_CHAIN]
+    check(max(lengths) - min(lengths) <= 1,
+          f"core chains within one flip-flop of each other ({min(lengths)} to {max(lengths)})")
+
+    on_chains = [name for flops in chains for name in flops]
+    missing = scan - set(on_chains)
+    twice = len(on_chains) - len(set(on_chains))
+    check(not missing and not twice,
+          f"every scan flip-flop on exactly one chain ({len(missing)} on none, {twice} on two)")
+
+    # A synchronizer has no SI, but it could still drive a scan output
+    ends = set()
+    for chain in range(CHAINS):
+        net = placed.findBTerm(f"scan_out[{chain}]").getNet()
+        driver = None
+        while net is not None:
+            driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+            if driver is None or not is_buffer(driver.getInst().getMaster()):
+                break
+            net = next(i for i in driver.getInst().getITerms() if i.isInputSignal()).getNet()
+        if driver is not None:
+            ends.add(driver.getInst().getName())
+    stages = (set(on_chains) | ends) & synchronizers
+    check(not stages, f"no synchronizer stage on a chain or driving a scan output ({len(stages)} found)")
+
+    unused = [i.getName() for i in placed.getInsts()
+              if i.getMaster().getType() in ("CORE_TIELOW", "CORE_TIEHIGH")
+              and not any(has_load(output) for output in i.getITerms() if output.isOutputSignal())]
+    check(not unused, f"no tie cell without a load ({len(unused)} found"
+          + (f", first {unused[0]})" if unused else ")"))
 
 
 def main():

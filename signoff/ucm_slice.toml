@@ -2,7 +2,7 @@
 # ucm_slice.toml: sign-off configuration of the matcher slice
 # ==============================================================================
 
-include = "signoff/ucm_slice.limits.toml"
+include = ["signoff/ucm_slice.limits.toml", "signoff/ucm_slice.sources.toml"]
 design  = "design.json"
 
 [files]
@@ -43,3 +43,15 @@ sdc  = ["flow/ucm_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/ucm_slice.sdc"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+# The chains are stitched by placement after synthesis, which connects
+# scan_in and drives scan_out from the last flip-flop of each chain
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the placed database, after synthesis"

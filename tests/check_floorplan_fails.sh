@@ -49,3 +49,38 @@ bank.setPlacementStatus("FIRM")
 odb.write_db(db, "$broken/turned.odb")
 EOF
 expect_failure orientation "$broken/turned.odb" "$floorplan" "oriented"
+
+
+# Chains 1 and 2 exchange the SI nets of their first flip-flops
+openroad -python -exit /dev/stdin >"$broken/swap.log" 2>&1 <<EOF
+import odb
+db = odb.read_db(odb.dbDatabase.create(), "$results/3_place.odb")
+block = db.getChip().getBlock()
+first = [next(i for i in block.findBTerm(f"scan_in[{chain}]").getNet().getITerms()
+              if i.getMTerm().getName() == "SI") for chain in (1, 2)]
+nets = [si.getNet() for si in first]
+for si, net in zip(first, reversed(nets)):
+    si.disconnect()
+    si.connect(net)
+odb.write_db(db, "$broken/swapped.odb")
+EOF
+expect_failure swapped_chains "$broken/swapped.odb" "$floorplan" "chain 1 runs from"
+
+# The second flip-flop of chain 3 left out, with its SI open
+openroad -python -exit /dev/stdin >"$broken/drop.log" 2>&1 <<EOF
+import odb
+db = odb.read_db(odb.dbDatabase.create(), "$results/3_place.odb")
+block = db.getChip().getBlock()
+
+def next_si(net):
+    return next(i for i in net.getITerms() if i.getMTerm().getName() == "SI")
+
+first  = next_si(block.findBTerm("scan_in[3]").getNet()).getInst()
+second = next_si(first.findITerm("QN").getNet()).getInst()
+third  = next_si(second.findITerm("QN").getNet())
+second.findITerm("SI").disconnect()
+third.disconnect()
+third.connect(first.findITerm("QN").getNet())
+odb.write_db(db, "$broken/dropped.odb")
+EOF
+expect_failure dropped_flop "$broken/dropped.odb" "$floorplan" "every scan flip-flop on exactly one chain"

@@ -1,0 +1,184 @@
+# ==============================================================================
+# scan_stitch.tcl: scan chains stitched by placement
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+set core_chains 7
+set lite_chain  7
+
+# ==============================================================================
+# Clock domains
+# ==============================================================================
+
+# Clock ports behind a net, through clock gates, buffers and inverters
+proc clock_ports {net} {
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    set cell   [lindex [get_lib_cells -quiet [$master getName]] 0]
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      set source [$inst findITerm CLK]
+    } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set source $iterm
+        }
+      }
+    } else {
+      error "scan_stitch: clock net [$net getName] is driven by [$inst getName] ([$master getName])"
+    }
+    if {[$source getNet] eq "NULL"} {
+      error "scan_stitch: clock input of [$inst getName] is unconnected"
+    }
+    lappend ports {*}[clock_ports [$source getNet]]
+  }
+  lsort -unique $ports
+}
+
+# Scan flip-flops are the cells with an SI pin. The reset synchronizer stages
+# kept their plain flip-flops in the scan swap, so they never appear here.
+set core_flops {}
+set lite_flops {}
+set clock_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $clock_nets [$net getName]]} {
+    dict set clock_nets [$net getName] [clock_ports $net]
+  }
+  set ports [dict get $clock_nets [$net getName]]
+  switch -- $ports {
+    clk      { lappend core_flops $inst }
+    lite_clk { lappend lite_flops $inst }
+    default  { error "scan_stitch: [$inst getName] is clocked from '$ports', not clk or lite_clk alone" }
+  }
+}
+
+# ==============================================================================
+# Order by placement
+# ==============================================================================
+
+# Centre of an instance, a pin or a port
+proc centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc sort_by_x {flops} {
+  set keyed [lmap flop $flops {list [lindex [centre $flop] 0] $flop}]
+  lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}
+}
+
+# Bands from south to north, run alternately west to east and east to west.
+# The band height suits the density: about two flip-flops per band height
+# along each band.
+proc serpentine {flops} {
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set xs [lmap flop $flops {lindex [centre $flop] 0}]
+  set ys [lmap flop $flops {lindex [centre $flop] 1}]
+  set south [tcl::mathfunc::min {*}$ys]
+  set area  [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) *
+                   ([tcl::mathfunc::max {*}$ys] - $south)}]
+  set band  [expr {max([$site getHeight], sqrt(2.0 * $area / [llength $flops]))}]
+
+  set keyed {}
+  foreach flop $flops x $xs y $ys {
+    set index [expr {int(($y - $south) / $band)}]
+    lappend keyed [list $index [expr {$index % 2 ? -$x : $x}] $flop]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
+}
+
+# North up the west half of a region and back south down its east half, so
+# that a chain starts and ends at the south edge, where the scan pins are
+proc loop_order {flops} {
+  set by_x [sort_by_x $flops]
+  set half [expr {[llength $by_x] / 2}]
+  concat [serpentine [lrange $by_x 0 [expr {$half - 1}]]] \
+         [lreverse [serpentine [lrange $by_x $half end]]]
+}
+
+# Chains 0 to 6 take the core flip-flops in seven strips from west to east,
+# with equal counts to within one
+set chains {}
+set core_flops [sort_by_x $core_flops]
+set count      [llength $core_flops]
+set start      0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set length [expr {$count / $core_chains + ($chain < $count % $core_chains)}]
+  lappend chains [loop_order [lrange $core_flops $start [expr {$start + $length - 1}]]]
+  incr start $length
+}
+lappend chains [loop_order $lite_flops]
+
+# ==============================================================================
+# Stitch
+# ==============================================================================
+
+# Each SI has its own tie cell from the scan swap, and each scan_out one from
+# synthesis. A tie whose net has no load left is removed with its net.
+proc remove_unused_tie {net} {
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+    return
+  }
+  set driver [lindex [$net getITerms] 0]
+  if {[[[$driver getInst] getMaster] getType] ne "CORE_TIELOW"} {
+    error "scan_stitch: [$net getName] is left driven by [[$driver getInst] getName], not a tie cell"
+  }
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+}
+
+proc distance {from to} {
+  expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
+}
+
+set units [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops    [lindex $chains $chain]
+  set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    error "scan_stitch: scan_in\[$chain\] or scan_out\[$chain\] is missing"
+  }
+  set previous [$scan_in getNet]
+  set wire     0
+  set from     [centre $scan_in]
+
+  foreach flop $flops {
+    set si  [$flop findITerm SI]
+    set tie [$si getNet]
+    $si disconnect
+    $si connect $previous
+    if {$tie ne "NULL"} {
+      remove_unused_tie $tie
+    }
+
+    set qn [$flop findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block "[$flop getName]_chain"]
+    }
+    set previous [$qn getNet]
+
+    set wire [expr {$wire + [distance $from [centre $si]]}]
+    set from [centre $qn]
+  }
+
+  set constant [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$constant ne "NULL"} {
+    remove_unused_tie $constant
+  }
+
+  set wire [expr {$wire + [distance $from [centre $scan_out]]}]
+  puts [format "scan_stitch: chain %d, %5d flip-flops, %s, %.0f um of scan wire" \
+          $chain [llength $flops] [expr {$chain == $lite_chain ? "lite_clk" : "clk"}] [expr {double($wire) / $units}]]
+}
