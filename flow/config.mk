@@ -6,7 +6,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 export DESIGN_NAME     = ucm_slice
 export PLATFORM        = asap7
-export NUM_CORES       = 6
+export NUM_CORES       = 8
 
 export SDC_FILE        = $(FLOW_DIR)/ucm_slice.sdc
 
@@ -65,6 +65,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# The tree is sized with M5 wire parasitics, so its nets route on M4 and
+# above, where the resistance per micron is close to M5's
+export MIN_CLK_ROUTING_LAYER = M4
+
 # ==============================================================================
 # Placement
 # ==============================================================================
@@ -89,5 +93,13 @@ export CAP_MARGIN            = 10
 # Clock tree
 # ==============================================================================
 
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# Timing repair after the tree runs in post_cts.tcl, once the SDC has been
+# read again with propagated clocks. The flow unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_FILE         = $(FLOW_DIR)/ucm_slice.sdc
+
 # Hold repair leaves 5 ps of slack, towards the ECO revision's uncertainty
-export HOLD_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 5

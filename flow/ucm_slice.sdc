@@ -155,7 +155,15 @@ set_output_delay {*}$lite_clock -min 0                 $scan_lite_outputs
 # scan_en reaches the flip-flops and clock gates of both domains. It counts
 # from clk alone, whose edges meet those of lite_clk, so that it is held to
 # the core period and not to the later lite_clk budget.
-set_input_delay  {*}$core_clock -max $scan_core_budget [get_ports scan_en]
+set scan_enable_budget $scan_core_budget
+
+# Without a mode, scan_en is timed against the functional period, which no
+# mode has: func holds it at 0 and shift runs at 10 ns. The flow gives it no
+# input delay, so that repair does not chase those paths.
+if {$mode eq ""} {
+  set scan_enable_budget 0
+}
+set_input_delay  {*}$core_clock -max $scan_enable_budget [get_ports scan_en]
 set_input_delay  {*}$core_clock -min 0                 [get_ports scan_en]
 
 # ==============================================================================

@@ -1,0 +1,192 @@
+# ==============================================================================
+# post_cts.tcl: SRAM clocks, port budgets after the tree, repair
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ==============================================================================
+# SRAM clock pins
+# ==============================================================================
+
+# Arrivals below are late rising arrivals at the slow corner, in ps, with
+# propagated clocks. The arrival procedures come from the sign-off helper
+# that the SDC also sources.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival at the flip-flops of each clock, from one pass over every
+# register, since each pass takes about a minute
+proc flop_means {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times [lmap {pin corners} $pins {dict get $corners slow}]
+    dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+  }
+  return $means
+}
+
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set found  [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get $found clk slow] * 1e12}]
+}
+
+set dbu               [$block getDbUnitsPerMicron]
+set ::clock_buffers   0
+set ::buffer_delay_ps 30
+
+# A clock buffer at (x, y) driving a new net from the given one
+proc clock_buffer {input x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  incr ::clock_buffers
+  set inst [odb::dbInst_create $block $master slice_clkbuf_$::clock_buffers]
+  set net  [odb::dbNet_create $block slice_clknet_$::clock_buffers]
+  $net setSigType CLOCK
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# ==============================================================================
+# SRAM clock branches
+# ==============================================================================
+
+# The tree builder would have given the SRAMs a macro tree of their own and
+# delayed the register tree to match. Instead each group of SRAM clock pins
+# within 30 um of each other gets its own branch from the clk port: a buffer
+# every 40 um on the way, then buffers beside the pins until the arrival
+# reaches the flip-flops' mean.
+set target [dict get [flop_means] clk]
+set groups {}
+foreach name $::sram_clock_pins {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_x group_y members
+    if {abs($group_x - $x) + abs($group_y - $y) < 30 * $dbu} {
+      lset groups $index [list $group_x $group_y [concat $members [list $name]]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $x $y [list $name]]
+  }
+}
+
+set port     [$block findBTerm clk]
+set port_net [$port getNet]
+set port_box [$port getBBox]
+set root_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y   [expr {[$port_box yMax] + 2 * $dbu}]
+set root_net [clock_buffer $port_net $root_x $root_y]
+
+set branches {}
+foreach group $groups {
+  lassign $group x y members
+  set steps [expr {max(1, int(ceil((abs($x - $root_x) + abs($y - $root_y)) / (40.0 * $dbu))))}]
+  set net   $root_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set net [clock_buffer $net [expr {$root_x + ($x - $root_x) * $step / $steps}] \
+                               [expr {$root_y + ($y - $root_y) * $step / $steps}]]
+  }
+  foreach name $members {
+    [[$block findInst $name] findITerm clk] connect $net
+  }
+  lappend branches [list $net $x $y $members $steps 0 0.0]
+}
+
+# ==============================================================================
+# Padding of the SRAM branches and the lite_clk root
+# ==============================================================================
+
+# The lite_clk tree is shorter than the core tree, and crossing paths would
+# see the difference as skew. Buffers at its root bring its mean arrival to
+# within 10 ps of the core tree's. Padding runs in rounds over every branch
+# and the lite_clk root, since each parasitic estimate covers the whole design.
+set lite_port  [$block findBTerm lite_clk]
+set lite_net   [$lite_port getNet]
+set lite_box   [$lite_port getBBox]
+set lite_added 0
+
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set padded {}
+  foreach branch $branches {
+    lassign $branch net x y members steps pads
+    set arrival [pin_arrival [lindex $members 0]/clk]
+    if {$arrival < $target - 10 && $pads < 30} {
+      set count [expr {max(1, int(($target - $arrival) / $::buffer_delay_ps))}]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        set net [clock_buffer $net $x $y]
+        incr pads
+      }
+      foreach name $members {
+        set iterm [[$block findInst $name] findITerm clk]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend padded $members
+    }
+    lappend padded_branches [list $net $x $y $members $steps $pads $arrival]
+  }
+  set branches $padded_branches
+  unset padded_branches
+
+  set means     [flop_means]
+  set core_mean [dict get $means clk]
+  set lite_mean [dict get $means lite_clk]
+  if {$lite_mean < $core_mean - 10 && $lite_added < 30} {
+    set loads {}
+    foreach iterm [$lite_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set count [expr {max(1, int(($core_mean - $lite_mean) / $::buffer_delay_ps))}]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set lite_net [clock_buffer $lite_net [$lite_box xMin] [expr {[$lite_box yMax] + 2 * $dbu}]]
+      incr lite_added
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $lite_net
+    }
+    lappend padded lite_clk
+  }
+  if {![llength $padded]} {
+    break
+  }
+}
+
+foreach branch $branches {
+  lassign $branch net x y members steps pads arrival
+  puts [format "post_cts: %s on a branch of %d and %d buffers, clock at %.1f ps, flip-flop mean %.1f ps" \
+          [join $members ", "] $steps $pads $arrival $core_mean]
+}
+puts [format "post_cts: %d buffers ahead of the lite_clk tree, mean %.1f ps against clk %.1f ps" \
+        $lite_added $lite_mean $core_mean]
+global_connect
+
+# ==============================================================================
+# Port budgets and repair
+# ==============================================================================
+
+# The SDC's port budgets count from the mean clock arrival at the registers,
+# which exists only once the tree is built. The flow's own repair after the
+# tree is skipped, and runs here on the budgets read again.
+read_sdc $::env(SLICE_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
