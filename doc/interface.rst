@@ -113,7 +113,13 @@ Responses are OKAY (``00``), SLVERR (``10``) for a command that did not commit
 or a ``COMMAND`` or ``DRAIN`` write without all four strobes, and DECERR
 (``11``) for an address outside the map. A write to a read-only register
 changes nothing and answers OKAY, and a read of ``COMMAND`` returns 0. Address
-bits 1:0 are ignored.
+bits 1:0 are ignored. A ``COMMAND`` or ``DRAIN`` write without all four
+strobes starts no command, captures no request and leaves ``STATUS``
+unchanged.
+
+A walk that reads a node-bank word, start-node entry or result entry that has
+not been written since power-up gives undefined result fields, but every
+request still gives exactly one result beat.
 
 4.2 Registers
 -------------

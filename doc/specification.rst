@@ -317,6 +317,11 @@ At power-up both resets must be asserted together.
 5.3 A reset of one domain alone
 -------------------------------
 
+After power-up the flip-flops hold unknown values until a reset. Every
+control output of a port (the VALID, READY and response signals) is known
+from the fourth edge of its clock with that domain's reset asserted, and is
+held low while the reset lasts.
+
 A core reset (``rst_n`` alone) ends every walk and drops every request that
 has not yet given its result beat, including a request part-way through the
 request stream. Key slots, contexts, the result queue and the drain register
