@@ -91,14 +91,19 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - The base flow repairs to 90 ps and 5 ps of hold slack at FF, and each
        routed run records the ECO's candidates (specification 8).
      - Each routed run's record of nets over 90 ps and hold endpoints under
-       10 ps. Not run yet: no routed run exists.
+       10 ps. At global route of run full1: 38 data nets over 90 ps and
+       2,202 hold endpoints under 10 ps (7 under 5 ps), 2,240 in all against
+       1,000, which misses; the ECO's 4% allows 3,633.
    * - R10
      - The macros obstruct M1 to M4, so crossbar buses on M4 cannot pass over
        them.
      - minor
      - Over the macro rows the buses use M6 only (specification 7.3).
      - Global-route usage by layer over the macro rows and the band at the
-       first global route. Not run yet.
+       first global route (run full1): no overflow on any layer; over the
+       macro rows M4 carries 11.2% and 18.4% and M6 10.9% and 16.4% of their
+       free tracks, and the band M2 74.9%, M4 51.1% and M6 34.8%, by
+       ``scripts/route_usage.py``.
    * - R11
      - ``DRAIN`` reads idle while a walk in setup holds an old start node or a
        stalled result still has to read the result table.

@@ -9,7 +9,9 @@ The table below lists every flow run that decided something. Setup figures
 are at SS (0.63 V, 100 C) with ideal clocks and placement parasitics, so they
 are estimates until a clock tree exists. Figures that a run did not reach
 are marked "none". The cts1 setup figure is the flow's own report after the
-tree, with propagated clocks.
+tree, with propagated clocks. The full1 figures are the flow's own final report of
+its global-route stage, with no mode set (``scan_en`` free), at SS for setup
+and FF for hold, with global-route parasitics.
 Area is the standard-cell and macro area after detailed placement.
 
 ======== ========== ====== ======== ======== ==== ========= ==== ===========
@@ -20,6 +22,8 @@ place1   placement  shift  0.0      0.0      none none      none 37,537
 place2   placement  func   -24.2    -91.6    none none      none 37,611
 place2   placement  shift  0.0      0.0      none none      none 37,611
 cts1     global     func   -219.8   -7,081   none 0         none not read
+         route
+full1    global     none   -3.7     -5.7     +2.2 0         none 38,754
          route
 ======== ========== ====== ======== ======== ==== ========= ==== ===========
 
@@ -33,3 +37,7 @@ Each decisive run has a record in this folder.
   committed netlist.
 - ``synth_pipes.rst``: cell count and rate at 4, 5 and 6 walk pipes.
 - ``cts1.rst``: an exploratory clock tree and global route of place1.
+- ``cts2.rst``: clock-tree runs that settled the SRAM clock branches and the
+  ``lite_clk`` padding, and three tree-builder options against skew.
+- ``full1.rst``: the first pass with scan chains and clock trees, through
+  global routing, with the CI trial of its commit.
