@@ -397,6 +397,17 @@ With about 8,500 um2 of standard cells the core is about 74,000 um2, or
 345 x 215 um. The die outline is fixed from the first synthesis and recorded
 at RTL freeze.
 
+The RTL is frozen at the ``rtl/`` folder of commit 65ce84e. The outline
+that the floorplan gives it is listed below. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+============ ====================== ============
+Outline      Size (um)              Area (um2)
+============ ====================== ============
+die          357.210 x 224.640      80,243.6
+core         352.890 x 220.320      77,748.7
+============ ====================== ============
+
 7.2 Regions
 -----------
 

@@ -55,6 +55,11 @@ until a routed database is signed off.
 
 The slice is not signed off, and no full `make signoff` has run yet.
 
+RTL freeze: the RTL is frozen at the `rtl/` folder of commit 65ce84e, with a
+die of 357.210 x 224.640 um (80,243.6 um2) and a core of 352.890 x 220.320 um
+(77,748.7 um2), as the specification's section 7.1 records. Later RTL
+changes need a reason from a report, a review or a failing test.
+
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and eleven generated cases; the
   testbench (twelve runs) with coverage and mutants in CI; the four-state
@@ -69,7 +74,7 @@ The slice is not signed off, and no full `make signoff` has run yet.
   which miss the budget in every tree tried (runs cts2 and full1); the ECO
   candidate count of review R9; the slew of the `scan_out` ports and of four
   clock nets at global route; the cell count, 26% over the estimate at
-  synthesis; the RTL freeze; the ECO revision. The misses stand in
+  synthesis; the ECO revision. The misses stand in
   `signoff/pending`.
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
