@@ -112,9 +112,14 @@ ECO allowance, 4% of 90,832 standard cells      3,633
 =============================================== ==================== ==============
 
 The worst slews were on ``scan_out[6]`` (231.5 ps) and ``scan_out[0]``
-(185.2 ps), which the stitching connects straight from the last flip-flop of
-a chain to its south pin, and on four nets of the register tree's third
-level (``clknet_3_0_0_clk_regs`` at 223.1 ps). Those exceed the base limit
+(185.2 ps). Chains 0 and 6 end in the westmost and eastmost strips, and the
+stitching connects the last flip-flop straight to the pin at the south
+centre; the repair buffered the way but left the last buffer 130 and 160 um
+from the pin, on the port's own net. Four nets of the register tree's third
+level were also slow (``clknet_3_0_0_clk_regs`` at 223.1 ps, a BUFx24
+driving 22 leaf buffers over 60 x 57 um), and ``clknet_leaf_106_clk_regs``
+(221.7 ps) clusters the core reset synchronizer's first stage, near the
+south pins, with flip-flops 130 um away. Those exceed the base limit
 of 120 ps, and the clock nets the sign-off's clock-slew limit, if detailed
 routing confirms them. The hold count is 2,202 because hold repair stops at
 its 5 ps margin, so repaired endpoints gather between 5 and 10 ps; only 7 lie
@@ -124,8 +129,10 @@ under 5 ps.
 ===============
 
 - Detailed routing, fill, GDS and ``make signoff`` on the routed database.
-- The ``scan_out`` ports need a buffer at the pin after stitching, and the
-  slow clock nets need their routes read before the tree is changed.
+- The stitching should put a buffer beside each ``scan_out`` pin, so that
+  the repair can buffer the way to it; the tree builder's third level and
+  the synchronizer's lone leaf need smaller clusters or a separate sink
+  group.
 - Hold repair towards 10 ps of margin at FF would move the 2,195 endpoints
   between 5 and 10 ps out of the ECO's count, at the cost of more hold
   buffers (4.58% of cell area after the tree, 10% allowed).
