@@ -30,6 +30,12 @@ between the two clock ports within 20 ps at every corner.
 
 During scan shift both clock ports run at 100 MHz.
 
+The slice's clock trees are long, so the chip's top-level tree must allow
+for them. At global route of run full1 the mean arrival at the ``clk``
+flip-flops was 462.6 ps at SS and at the ``lite_clk`` flip-flops 458.4 ps,
+and the SRAM clock pins were within 29 ps of the ``clk`` mean. These are
+estimates until the routed database is signed off.
+
 3. Resets
 =========
 
