@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 # ==============================================================================
 
 # Arrivals below are late rising arrivals at the slow corner, in ps, with
-# propagated clocks. The arrival procedures come from the sign-off helper
-# that the SDC also sources.
+# propagated clocks. The arrival procedures come from the sign-off command's
+# SDC file, which the slice SDC also sources.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
