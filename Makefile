@@ -78,8 +78,12 @@ grt:
 	$(ORFS) do-5_1_grt
 	@$(call UNMATCHED,$(LOGS)/5_1_grt.log)
 
+# Detailed routing is most of the run's time and runs on 14 of the machine's
+# 15 cores; the count is pinned so that a run repeats
+ROUTE_CORES ?= 14
+
 route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	$(ORFS) do-finish

@@ -140,6 +140,44 @@ proc distance {from to} {
   expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
 }
 
+# Each scan port gets a buffer of its own beside its pin, so that the wire from
+# a chain's end in an outer strip to the south pins is driven by a cell and the
+# port sees a short net. Detailed placement then legalizes the buffers.
+# The flow sources this hook inside a procedure, so what the procedures below
+# share is global
+set ::scan_port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+if {$::scan_port_buffer eq "NULL"} {
+  error "scan_stitch: BUFx4_ASAP7_75t_L is not in the library"
+}
+
+proc place_beside {inst pin} {
+  set core_box [[ord::get_db_block] getCoreArea]
+  lassign [centre $pin] x y
+  set x [expr {max([$core_box xMin], min($x, [$core_box xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core_box yMin], min($y, [$core_box yMax] - [[$inst getMaster] getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# A buffer from a port's net to a new net
+proc buffer_port {bterm name} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block $::scan_port_buffer $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
+  place_beside $inst $bterm
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect [$bterm getNet]
+    [$inst findITerm Y] connect $net
+  } else {
+    set driven [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    [$inst findITerm A] connect $driven
+    [$inst findITerm Y] connect $net
+  }
+  return $net
+}
+
 set units [$block getDbUnitsPerMicron]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops    [lindex $chains $chain]
@@ -148,7 +186,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
     error "scan_stitch: scan_in\[$chain\] or scan_out\[$chain\] is missing"
   }
-  set previous [$scan_in getNet]
+  set previous [buffer_port $scan_in "scan_in_buf_$chain"]
   set wire     0
   set from     [centre $scan_in]
 
@@ -178,7 +216,13 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     remove_unused_tie $constant
   }
 
+  buffer_port $scan_out "scan_out_buf_$chain"
+
   set wire [expr {$wire + [distance $from [centre $scan_out]]}]
   puts [format "scan_stitch: chain %d, %5d flip-flops, %s, %.0f um of scan wire" \
           $chain [llength $flops] [expr {$chain == $lite_chain ? "lite_clk" : "clk"}] [expr {double($wire) / $units}]]
 }
+
+# The port buffers get their supply pins, then legal sites
+global_connect
+detailed_placement
