@@ -14,18 +14,19 @@ its global-route stage, with no mode set (``scan_en`` free), at SS for setup
 and FF for hold, with global-route parasitics.
 Area is the standard-cell and macro area after detailed placement.
 
-======== ========== ====== ======== ======== ==== ========= ==== ===========
-Run      Stage      Mode   WNS (ps) TNS (ps) Hold Overflow  DRC  Area (um2)
-======== ========== ====== ======== ======== ==== ========= ==== ===========
-place1   placement  func   -14.5    -26.2    none none      none 37,537
-place1   placement  shift  0.0      0.0      none none      none 37,537
-place2   placement  func   -24.2    -91.6    none none      none 37,611
-place2   placement  shift  0.0      0.0      none none      none 37,611
-cts1     global     func   -219.8   -7,081   none 0         none not read
+======== ========== ====== ======== ======== ====== ========= ==== ===========
+Run      Stage      Mode   WNS (ps) TNS (ps) Hold   Overflow  DRC  Area (um2)
+======== ========== ====== ======== ======== ====== ========= ==== ===========
+place1   placement  func   -14.5    -26.2    none   none      none 37,537
+place1   placement  shift  0.0      0.0      none   none      none 37,537
+place2   placement  func   -24.2    -91.6    none   none      none 37,611
+place2   placement  shift  0.0      0.0      none   none      none 37,611
+cts1     global     func   -219.8   -7,081   none   0         none not read
          route
-full1    global     none   -3.7     -5.7     +2.2 0         none 38,754
+full1    global     none   -3.7     -5.7     +2.2   0         none 38,754
          route
-======== ========== ====== ======== ======== ==== ========= ==== ===========
+cts3     clock tree none   +0.1     0.0      -27.7  none      none 37,931
+======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
 ==========
@@ -41,3 +42,6 @@ Each decisive run has a record in this folder.
   ``lite_clk`` padding, and three tree-builder options against skew.
 - ``full1.rst``: the first pass with scan chains and clock trees, through
   global routing, with the CI trial of its commit.
+- ``cts3.rst``: a probe that padded early clock leaves against skew, not
+  adopted (hold repair failed); its setup figure is from before hold repair
+  and its area is the tree stage's design area.
