@@ -5,6 +5,11 @@
 include = ["signoff/ucm_slice.limits.toml", "signoff/ucm_slice.sources.toml"]
 design  = "design.json"
 
+# lite_clk is half the rate of clk from the same generator, with aligned
+# rising edges, and crossing paths are timed in one core period
+# (specification, section 5.1)
+related_clocks = [["clk", "lite_clk"]]
+
 [files]
 synth = "build/flow/results/asap7/ucm_slice/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/ucm_slice/base/6_final.odb"
@@ -31,6 +36,34 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# ==============================================================================
+# Structure and crossings
+# ==============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_res_tdata[19]"]
+reason = "result bit 19 is reserved and always 0 (interface specification, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored (interface specification, section 4.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1_n"]
+modes  = ["func"]
+reason = "core reset, two-stage synchronizer (specification, section 5.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lite_rst_n"]
+to     = ["u_lite_reset.stage1_n"]
+modes  = ["func"]
+reason = "AXI4-Lite reset, two-stage synchronizer (specification, section 5.2)"
 
 # ==============================================================================
 # Modes
