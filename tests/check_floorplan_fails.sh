@@ -51,13 +51,22 @@ EOF
 expect_failure orientation "$broken/turned.odb" "$floorplan" "oriented"
 
 
-# Chains 1 and 2 exchange the SI nets of their first flip-flops
+# Chains 1 and 2 exchange the SI nets of their first flip-flops, past the
+# scan_in port buffers
 openroad -python -exit /dev/stdin >"$broken/swap.log" 2>&1 <<EOF
 import odb
 db = odb.read_db(odb.dbDatabase.create(), "$results/3_place.odb")
 block = db.getChip().getBlock()
-first = [next(i for i in block.findBTerm(f"scan_in[{chain}]").getNet().getITerms()
-              if i.getMTerm().getName() == "SI") for chain in (1, 2)]
+def chain_start(chain):
+    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    while True:
+        loads = [i for i in net.getITerms() if i.isInputSignal()]
+        si = [i for i in loads if i.getMTerm().getName() == "SI"]
+        if si:
+            return si[0]
+        net = loads[0].getInst().findITerm("Y").getNet()
+
+first = [chain_start(chain) for chain in (1, 2)]
 nets = [si.getNet() for si in first]
 for si, net in zip(first, reversed(nets)):
     si.disconnect()
@@ -73,7 +82,9 @@ db = odb.read_db(odb.dbDatabase.create(), "$results/3_place.odb")
 block = db.getChip().getBlock()
 
 def next_si(net):
-    return next(i for i in net.getITerms() if i.getMTerm().getName() == "SI")
+    loads = [i for i in net.getITerms() if i.isInputSignal()]
+    si = [i for i in loads if i.getMTerm().getName() == "SI"]
+    return si[0] if si else next_si(loads[0].getInst().findITerm("Y").getNet())
 
 first  = next_si(block.findBTerm("scan_in[3]").getNet()).getInst()
 second = next_si(first.findITerm("QN").getNet()).getInst()
