@@ -241,6 +241,9 @@ def shift_cone(netlist):
     """Every cell that a chain, its clocks or scan_en passes through. The pins
     that shift ignores are left open, so their logic is not simulated."""
     cone, pending = set(), [source for _, source in netlist.assigns]
+
+    # Repair buffers can drive a scan output straight from the port's net
+    pending += [f"scan_out[{chain}]" for chain in range(CHAINS)]
     for inst in netlist.cells:
         if netlist.is_scan_flop(inst):
             pending += [net for pin, nets in netlist.pins[inst].items() for net in nets
