@@ -93,7 +93,10 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - Each routed run's record of nets over 90 ps and hold endpoints under
        10 ps. At global route of run full1: 38 data nets over 90 ps and
        2,202 hold endpoints under 10 ps (7 under 5 ps), 2,240 in all against
-       1,000, which misses; the ECO's 4% allows 3,633.
+       1,000, which misses; the ECO's 4% allows 3,633. Routed (run full1,
+       flow SPEF): 441 data nets, 9 clock nets and 2,061 hold endpoints
+       (241 under 5 ps), 2,502 in all, which misses 1,000 and stays inside
+       3,633.
    * - R10
      - The macros obstruct M1 to M4, so crossbar buses on M4 cannot pass over
        them.

@@ -31,10 +31,11 @@ between the two clock ports within 20 ps at every corner.
 During scan shift both clock ports run at 100 MHz.
 
 The slice's clock trees are long, so the chip's top-level tree must allow
-for them. At global route of run full1 the mean arrival at the ``clk``
-flip-flops was 462.6 ps at SS and at the ``lite_clk`` flip-flops 458.4 ps,
-and the SRAM clock pins were within 29 ps of the ``clk`` mean. These are
-estimates until the routed database is signed off.
+for them. On the routed database of run full1 the mean arrival at the
+``clk`` flip-flops was 428.9 ps at SS and at the ``lite_clk`` flip-flops
+442.6 ps, with the flow's extraction, and the SRAM clock pins were within
+19 ps of the ``clk`` mean. The sign-off's own clock latency figure for that
+run is 414.4 ps. The slice is not signed off, so these figures will move.
 
 3. Resets
 =========

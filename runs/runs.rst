@@ -11,7 +11,8 @@ are estimates until a clock tree exists. Figures that a run did not reach
 are marked "none". The cts1 setup figure is the flow's own report after the
 tree, with propagated clocks. The full1 figures are the flow's own final report of
 its global-route stage, with no mode set (``scan_en`` free), at SS for setup
-and FF for hold, with global-route parasitics.
+and FF for hold, with global-route parasitics; its routed row is the
+sign-off's, setup at SS and hold at FF, with the DRC deck's count.
 Area is the standard-cell and macro area after detailed placement.
 
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
@@ -25,6 +26,8 @@ cts1     global     func   -219.8   -7,081   none   0         none not read
          route
 full1    global     none   -3.7     -5.7     +2.2   0         none 38,754
          route
+full1    routed,    func   -40.0    -538.6   -6.8   0         0    38,754
+         sign-off
 cts3     clock tree none   +0.1     0.0      -27.7  none      none 37,931
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
@@ -40,8 +43,8 @@ Each decisive run has a record in this folder.
 - ``cts1.rst``: an exploratory clock tree and global route of place1.
 - ``cts2.rst``: clock-tree runs that settled the SRAM clock branches and the
   ``lite_clk`` padding, and three tree-builder options against skew.
-- ``full1.rst``: the first pass with scan chains and clock trees, through
-  global routing, with the CI trial of its commit.
+- ``full1.rst``: the first pass with scan chains and clock trees, from
+  placement to GDS and the full sign-off, with the CI trial of its commit.
 - ``cts3.rst``: a probe that padded early clock leaves against skew, not
   adopted (hold repair failed); its setup figure is from before hold repair
   and its area is the tree stage's design area.

@@ -7,53 +7,68 @@ the category and action of the deepest matching rule, or a continuation
 pointer into the chip's DRAM trie. It is one flat level in ASAP7 at
 937.5 MHz, with 12 SRAM macros and six walk pipes.
 
-![Layout of run full1 after global routing](runs/full1.png)
+![Routed layout of run full1](runs/full1_routed.png)
 
-Layout of run full1 after global routing: node banks and key stores in blue
-along the north and south edges, the start-node table (west) and result
-table (east) in the central band, standard cells in grey, the four M7
-feedthrough bands outlined in green. The picture is drawn from the database
-by `scripts/layout_picture.py`; wires are not drawn.
+Routed layout of run full1, drawn from its GDS by `scripts/gds_picture.py`
+with only the top cell's own shapes: M2 blue (mostly the rails of the
+standard-cell rows), M3 green, M4 orange, M5 red, M6 purple and M7 cyan.
+The white areas striped by the M4 and M6 grid are the twelve SRAM macros,
+eight node banks and key stores along the north and south edges and the
+two tables in the central band, where most signal wiring runs. The four M7
+feedthrough bands hold no shape of the slice.
 
 ## Targets and measured results
 
 The table below gives each target of the specification against its measured
-figure and the run that gave it. Function figures are from signoff's
-function checks in the CI trial of commit 5a52f55 (`runs/full1.rst`). Layout
-figures are from run full1, the first pass with scan chains and clock trees,
-at commit 5a52f55; it reached global routing, and setup and hold there are
-the flow's own figures with global-route parasitics, so they are estimates
-until a routed database is signed off.
+figure and the run that gave it. Layout and timing figures are from run
+full1 (`runs/full1.rst`): placement and clock tree with the flow of commit
+5a52f55, detailed routing, fill and GDS with that of c54e1aa (the same stage
+scripts), and the full `signoff run signoff/ucm_slice.toml` with the
+configuration of adb97f4. The scan port buffers of c54e1aa came after
+full1's placement, so full1 has none. Function figures are from the same
+sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe (RTL) | bench `workload` |
-| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL) | bench `longpath` |
+| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | bench `workload`, signoff gatesim |
+| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | bench `longpath` |
 | Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request (hits and misses) | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | bench `latency` |
-| Size | about 50,000 cells | 63,182 logic cells, 70,053 after synthesis, 90,832 standard cells at global route (taps and fill left out) | place2, full1 |
+| Size | about 50,000 cells | 63,182 logic cells, 70,053 after synthesis, 90,832 standard cells routed (taps and fill left out) | place2, full1 |
 | Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | synth_pipes |
-| Core clock 937.5 MHz, func at SS | WNS 0 | -3.7 ps, TNS -5.7 ps at global route (flow's figure, no mode set) | full1 |
-| Hold at FF | met, 5 ps uncertainty | +2.2 ps at global route (flow's figure) | full1 |
-| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; `signoff --early` sdc and constrained pass | full1, CI |
-| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | full1, `make check-floorplan` |
-| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | full1 (clock tree), `scripts/check_layout.py` |
-| SLVT cells | under 28% | 7.41% | full1 (clock tree), `scripts/check_layout.py` |
-| Hold buffers | under 10% of cell area | 4.58% (7,768 buffers) after the clock tree; 1,322 more at global route | full1, `scripts/check_layout.py` |
-| Clock skew and insertion at SS | under 40 ps, about 300 ps | 179.6 ps, latest 564.4 ps, mean 462.6 ps | full1, `scripts/clock_targets.tcl` |
-| ECO candidates (review R9) | under 1,000 nets over 90 ps and hold endpoints under 10 ps | 38 nets and 2,202 endpoints (7 under 5 ps) | full1, `scripts/eco_candidates.tcl` |
-| Global-route overflow | none | 0 on every layer | full1 |
-| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; shift simulation passes | full1, CI |
-| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | CI trial |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | CI trial |
-| Four-state simulation | no unknown control output after reset | passes, 3,102 cycles | CI trial |
-| Max transition | 120 ps (90 ps in the ECO revision) | 38 data nets over 90 ps at global route, the worst `scan_out[6]` at 231.5 ps | full1 |
-| Static IR drop | within 2% per rail | not measured | none routed |
+| Core clock 937.5 MHz, func at SS | WNS 0 | -40.0 ps, TNS -538.6 ps, 41 endpoints (shift passes) | full1, signoff slack |
+| Hold at every corner | met, 5 ps uncertainty | -0.5 ps at SS and TT (1 endpoint), -6.8 ps at FF (10 endpoints) | full1, signoff slack |
+| Max transition | 120 ps (90 ps in the ECO revision) | 138 pins over at SS, worst 221.1 ps | full1, signoff electrical |
+| Clock slew and port skew | signoff's clock limits | 50 pins over 60 ps at TT (worst 144.6 ps); one port register 73.2 ps from the mean | full1, signoff clocks |
+| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | full1, signoff |
+| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | full1, `make check-floorplan-final` |
+| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | full1, `scripts/check_layout.py` |
+| SLVT cells | under 28% | 7.57% | full1, `scripts/check_layout.py` |
+| Hold buffers | under 10% of cell area | 5.27% | full1, `scripts/check_layout.py` |
+| Clock skew and insertion at SS | under 40 ps, about 300 ps | 149.6 ps, latest 500.3 ps, mean 428.9 ps | full1, `scripts/clock_targets.tcl` |
+| ECO candidates (review R9) | under 1,000 nets over 90 ps and hold endpoints under 10 ps | 450 nets (9 of them clock nets) and 2,061 endpoints (241 under 5 ps), 2,502 in all | full1, `scripts/eco_candidates.tcl` |
+| Routing and DRC | no overflow, no DRC | no global-route overflow; detailed routing ended with 0 violations and no antenna violation; signoff drc 0 in 166 of 828 windows | full1, signoff drc |
+| Power | reported | 84.2 mW at TT on the workload, 59.7 mW of it in the macros and 11.0 mW in the clock tree | full1, signoff power |
+| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.60% | full1, signoff ir |
+| LVS | clean | passes (metal traced to the cells' pins; the kit has no device deck) | full1, signoff lvs |
+| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass (11 of 36,823 points by 20,000 random cycles) | full1, signoff |
+| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; shift simulation passes on the final netlist | full1, `make scan-shift-final` |
+| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | CI trial of 5a52f55 |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles | full1, `make four-state-netlist` |
 | ECO revision | 10 ps hold, 90 ps transition, 4% of instances | not started | none |
 
 ## Status
 
-The slice is not signed off, and no full `make signoff` has run yet.
+The slice is not signed off. Run full1 went from RTL to GDS, and the full
+sign-off (`signoff run signoff/ucm_slice.toml`, both modes, every corner)
+ran on it: SIGNOFF FAIL, with 25 checks passed and slack, clocks,
+electrical and record failed. Every failure stands in `runs/full1.rst`
+and, with its figure and cause, in `signoff/pending`. The CI trial of
+commit 03efafe on a clean clone with an empty HOME passed in 51 minutes;
+later commits change the scan shift simulation's cone (its placed-netlist
+runs and failing cases were rerun and pass), the picture script, docs,
+runs and the pending list.
 
 RTL freeze: the RTL is frozen at the `rtl/` folder of commit 65ce84e, with a
 die of 357.210 x 224.640 um (80,243.6 um2) and a core of 352.890 x 220.320 um
@@ -63,19 +78,27 @@ changes need a reason from a report, a review or a failing test.
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and eleven generated cases; the
   testbench (twelve runs) with coverage and mutants in CI; the four-state
-  simulation; constraints for both modes; the flow through placement with
-  the designed floorplan, pins, M7 bands, grid, scan swap and scan chains
-  stitched by placement; the chain checks and the scan shift simulation; the
-  clock-tree stage with its own SRAM clock branches and `lite_clk` padding;
-  global routing with no overflow; the project's own checks of the routed
-  targets, each seen to fail on a broken input.
-- Open: detailed routing, GDS and the full sign-off (run full1 reached
-  global routing in this commit's time); clock skew and insertion delay,
-  which miss the budget in every tree tried (runs cts2 and full1); the ECO
-  candidate count of review R9; the slew of the `scan_out` ports and of four
-  clock nets at global route; the cell count, 26% over the estimate at
-  synthesis; the ECO revision. The misses stand in
-  `signoff/pending`.
+  simulation on the RTL and the final netlist; constraints for both modes;
+  the flow from synthesis to GDS with the designed floorplan, pins, M7
+  bands, grid, scan swap, scan chains stitched by placement with a buffer
+  beside each scan port, the clock-tree stage with its own SRAM clock
+  branches and `lite_clk` padding; global routing with no overflow and
+  detailed routing with no violation; the chain checks and the scan shift
+  simulation on the placed and the final netlist; the sustained-workload
+  rate on the final netlist; the project's own checks of the routed
+  targets, each seen to fail on a broken input; in the sign-off, function,
+  logic (size, structure, crossings, equiv, rtl), placement, macros, grid,
+  routing, lvs, ir, power, parasitics, corners, sdc, constrained and
+  exceptions.
+- Open, in `signoff/pending`: setup at SS (-40.0 ps) and hold (-6.8 ps at
+  FF); 138 pins over the slew limit; clock slew and one port register's
+  skew; the record row, since the full run was made without `--record`; clock skew (149.6 ps) and insertion delay (500.3 ps) against the
+  plan's budget; the ECO candidate count of review R9 (2,502 against
+  1,000); the cell count, 26% over the estimate at synthesis; the ECO
+  revision, which has not started.
+- Weaknesses found and not yet acted on: detailed routing took 3 h 17 min
+  on 14 threads, most of it on M2 and M3 spacing in the band; the tree
+  builder's leaf nets route on M2 and M3 although the tree is sized for M5.
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
@@ -117,7 +140,9 @@ endpoint (check_setup after global placement), an illegal placement and a
 supply that the grid leaves unconnected.
 
 The later stages run as `make cts`, `make grt`, `make route`, `make finish`
-and `make gds`, each from the saved database of the stage before.
+and `make gds`, each from the saved database of the stage before. Detailed
+routing runs on 14 threads (`ROUTE_CORES`), the other stages on 8. The
+routed picture comes from `$PYTHON_EXE scripts/gds_picture.py GDS PNG`.
 `make signoff` runs the whole flow from a clean checkout to GDS, then
 `signoff run signoff/ucm_slice.toml` and the project's own checks of the
 routed level (`check-floorplan-final`, `scan-shift-final`, `check-layout`,
