@@ -54,7 +54,7 @@ sign-off run.
 | Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass (11 of 36,823 points by 20,000 random cycles) | full1, signoff |
 | Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; shift simulation passes on the final netlist | full1, `make scan-shift-final` |
 | Coverage | 90% of lines and branches | 100% lines, 99.76% branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | CI trial of 5a52f55 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 (85.0%) | full1, signoff mutants |
 | Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles | full1, `make four-state-netlist` |
 | ECO revision | 10 ps hold, 90 ps transition, 4% of instances | not started | none |
 
