@@ -499,6 +499,12 @@ CLOSURE_HOLD_MARGIN ?= 5
 CLOSURE_CHANGE_CAP  ?= 0
 CLOSURE_CORES       ?= 8
 CLOSURE_ROUTE       ?= 1
+# The base revision may edit its clock tree (clock nets over the split slew,
+# late port registers); the ECO revision keeps the base's tree
+CLOSURE_CLOCK_EDITS ?= 1
+# Untouched routed nets are held as fixed special wires while the touched
+# nets are routed; 0 routes with every net as it is
+CLOSURE_HOLD_WIRES  ?= 1
 
 CLOSURE_RESULTS     := $(WORK_HOME)/results/asap7/ucm_slice/$(CLOSURE_VARIANT)
 CLOSURE_LOGS        := $(WORK_HOME)/logs/asap7/ucm_slice/$(CLOSURE_VARIANT)
@@ -514,7 +520,7 @@ closure:
 # 33% aims at 80 ps.
 ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure/6_final.odb \
                CLOSURE_SDC=$(CURDIR)/flow/ucm_slice_eco.sdc \
-               CLOSURE_SLEW_MARGIN=33 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4
+               CLOSURE_SLEW_MARGIN=33 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 CLOSURE_CLOCK_EDITS=0
 
 closure-eco:
 	$(MAKE) closure $(ECO_SETTINGS)
@@ -526,7 +532,8 @@ closure-stage:
 	    RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure \
 	    CLOSURE_BASE=$(CLOSURE_BASE) CLOSURE_SDC=$(CLOSURE_SDC) \
 	    CLOSURE_SLEW_MARGIN=$(CLOSURE_SLEW_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
-	    CLOSURE_CHANGE_CAP=$(CLOSURE_CHANGE_CAP) CLOSURE_ROUTE=$(CLOSURE_ROUTE) run
+	    CLOSURE_CHANGE_CAP=$(CLOSURE_CHANGE_CAP) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
+	    CLOSURE_CLOCK_EDITS=$(CLOSURE_CLOCK_EDITS) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES) run
 	cat $(CLOSURE_LOGS)/6_0_closure.time
 	grep -q "^closure: stage time" $(CLOSURE_LOGS)/6_0_closure.log
 

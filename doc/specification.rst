@@ -529,6 +529,19 @@ the mean arrival at the flip-flops. Buffers at the root of the ``lite_clk``
 tree bring its mean arrival to within 10 ps of the core tree's, so that
 paths between the clocks see only the skew of the two trees.
 
+Detailed routing lengthens some clock nets beyond their estimates. The
+closure stage of the base revision therefore edits the routed tree before
+its repair, from the extracted timing at SS. A clock net whose loads far
+from the driver see more than 85 ps of slew gets one ``BUFx16f`` for each
+group of such loads (loads within 50 um of each other, groups more than
+25 um from the driver), placed halfway between driver and group, so that
+each wire is about half as long. 85 ps lies under the ECO revision's 90 ps,
+which binds the clock tree's pins too once clocks are propagated, since the
+ECO revision keeps this tree. A port register clocked more than 80% of its
+port-skew limit after the mean of its clock's flip-flops is moved to the
+input net of its leaf buffer, one buffer earlier. The ECO revision makes
+neither edit.
+
 8. Timing targets
 =================
 

@@ -12,6 +12,8 @@ set base_odb    $::env(CLOSURE_BASE)
 set slew_margin $::env(CLOSURE_SLEW_MARGIN)
 set hold_margin $::env(CLOSURE_HOLD_MARGIN)
 set change_cap  $::env(CLOSURE_CHANGE_CAP)
+set clock_edits $::env(CLOSURE_CLOCK_EDITS)
+set hold_wires  $::env(CLOSURE_HOLD_WIRES)
 
 read_db $base_odb
 set block [ord::get_db_block]
@@ -41,33 +43,6 @@ foreach inst [$block getInsts] {
   set base([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 puts "closure: $base_cells standard cells in the base database"
-
-# ==============================================================================
-# Frozen clock tree
-# ==============================================================================
-
-# Clock nets and the buffers that drive them stay exactly as the tree left
-# them. A clock gate cannot be dont_touch, since repair then stops at the
-# first buffer it needs ahead of the gate's enable (RSZ-3006), so the gates
-# are kept by barring every other clock-gate cell instead.
-set frozen_nets  {}
-set frozen_insts {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  lappend frozen_nets $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend frozen_insts [$iterm getInst]
-    }
-  }
-}
-set_dont_use [get_lib_cells */ICG*]
-foreach object [concat $frozen_nets $frozen_insts] {
-  $object setDoNotTouch 1
-}
-puts "closure: [llength $frozen_nets] clock nets and [llength $frozen_insts] clock cells frozen"
 
 # ==============================================================================
 # Extraction
@@ -158,11 +133,262 @@ report_checks -path_delay max -scenes slow -fields {slew cap} -digits 1 > $repor
 report_checks -path_delay min -scenes fast -fields {slew cap} -digits 1 > $reports_dir/closure_before_hold.rpt
 
 # ==============================================================================
-# Repair
+# Clock edits (base revision only)
 # ==============================================================================
 
+# The base revision may change its clock tree; the ECO revision keeps it.
+# Two kinds of edit, each found from the extracted timing:
+# - a clock net whose far loads see more than the split slew at SS gets a
+#   buffer for each group of such loads, halfway between the driver and the
+#   group, so that each of the two wires is about half as long;
+# - a port register clocked more than 80% of the port-skew limit after the
+#   mean of its clock's port registers moves to the input of its leaf buffer,
+#   one buffer earlier.
+# Every net that an edit changes loses its wires and is routed again. The
+# split slew of 85 ps sits under the ECO revision's 90 ps: that revision
+# keeps this tree, and its SDC's limit on data paths also binds the clock
+# tree's pins once clocks are propagated.
+set clock_split_slew 85.0
+set clock_split_reach 50.0
+set clock_split_distance 25.0
+set clock_buffer BUFx16f_ASAP7_75t_L
+set clock_touched [dict create]
+set clock_split_count 0
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups loads (name x y) by single linkage within the reach, in dbu
+proc group_loads {loads reach} {
+  set groups {}
+  foreach load $loads {
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        if {hypot([lindex $load 1] - [lindex $other 1], [lindex $load 2] - [lindex $other 2]) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set joined [concat $joined $group]
+      } else {
+        lappend rest $group
+      }
+    }
+    lappend rest [concat $joined [list $load]]
+    set groups $rest
+  }
+  return $groups
+}
+
+proc clock_splits {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin slew_max] <= $::clock_split_slew} {
+        continue
+      }
+      lappend slow [list $pin_name {*}[inst_centre [$iterm getInst]]]
+    }
+    if {$driver eq "" || ![llength $slow]} {
+      continue
+    }
+    lassign [inst_centre $driver] dx dy
+    foreach group [group_loads $slow [expr {$::clock_split_reach * $dbu}]] {
+      set cx 0.0
+      set cy 0.0
+      foreach load $group {
+        set cx [expr {$cx + [lindex $load 1]}]
+        set cy [expr {$cy + [lindex $load 2]}]
+      }
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+      # A group near its driver is slow only through the net's other loads,
+      # which the splits of the far groups take away
+      if {hypot($cx - $dx, $cy - $dy) < $::clock_split_distance * $dbu} {
+        continue
+      }
+      lappend splits [list [$net getName] [lmap load $group {lindex $load 0}] \
+                        [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]]
+    }
+  }
+  return $splits
+}
+
+# Port registers as in the sign-off's port-skew check: registers that an
+# input reaches or that reach an output, scan_en left out, each against the
+# mean arrival of its clock's flip-flops
+proc port_register_moves {{report_only 0}} {
+  set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_en]
+  set pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+              [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  set flops [dict create]
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    dict set flops [$inst getName] $inst
+  }
+  set moves {}
+  foreach clock {clk lite_clk} {
+    set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    set all {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend all [get_property $pin arrival_max_rise]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set arrivals [dict create]
+    dict for {name inst} $flops {
+      set pin [get_pins $name/CLK]
+      if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+        continue
+      }
+      dict set arrivals $name [get_property $pin arrival_max_rise]
+    }
+    set worst 0.0
+    dict for {name arrival} $arrivals {
+      set worst [expr {max($worst, abs($arrival - $mean))}]
+    }
+    puts [format "closure: %d port registers on %s, at most %.1f ps from the mean of its %d flip-flops (limit %.1f ps)" \
+            [dict size $arrivals] $clock $worst [llength $all] $limit]
+    dict for {name arrival} $arrivals {
+      if {$arrival - $mean <= 0.8 * $limit} {
+        continue
+      }
+      if {$report_only} {
+        puts [format "closure: port register %s stays %.1f ps after the mean of %s" $name [expr {$arrival - $mean}] $clock]
+        continue
+      }
+      set iterm [[dict get $flops $name] findITerm CLK]
+      set leaf [[$iterm getNet] getFirstOutput]
+      if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+        puts [format "closure: port register %s at %.1f ps from its mean has no leaf buffer to skip" $name [expr {$arrival - $mean}]]
+        continue
+      }
+      set upstream [[[$leaf getInst] findITerm A] getNet]
+      puts [format "closure: port register %s at %.1f ps from the mean of %s (limit %.1f ps) moves to %s" \
+              $name [expr {$arrival - $mean}] $clock $limit [$upstream getName]]
+      lappend moves [list $iterm [$iterm getNet] $upstream]
+    }
+  }
+  return $moves
+}
+
+proc apply_clock_edits {splits moves} {
+  set block [ord::get_db_block]
+  foreach split $splits {
+    lassign $split net_name loads x y
+    set net [$block findNet $net_name]
+    set name clock_split_[incr ::clock_split_count]
+    puts [format "closure: %s drives %d loads of %s from (%.1f, %.1f)" $name [llength $loads] $net_name $x $y]
+    insert_buffer -buffer_cell $::clock_buffer -net [get_nets $net_name] \
+      -load_pins [lmap pin $loads {get_pins $pin}] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set new_net [[$block findITerm [lindex $loads 0]] getNet]
+    $new_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $new_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    dict set ::clock_touched [$net getName] $net
+    dict set ::clock_touched [$new_net getName] $new_net
+  }
+  foreach move $moves {
+    lassign $move iterm old_net new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    dict set ::clock_touched [$old_net getName] $old_net
+    dict set ::clock_touched [$new_net getName] $new_net
+  }
+  dict for {name net} $::clock_touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+
+# Incremental global routing follows every edit from here on: the clock
+# edits and the repair below
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# After each kind of edit every net is estimated again and the routed ones
+# extracted again, so that no net keeps parasitics from before the edit. The
+# port registers are judged with the splits in place, since a split moves
+# the arrivals below it.
+if {$clock_edits} {
+  set splits [clock_splits]
+  apply_clock_edits $splits {}
+  estimate_parasitics -placement
+  extract_corners $results_dir/closure_clock.spef
+  set moves [port_register_moves]
+  if {[llength $moves]} {
+    apply_clock_edits {} $moves
+    estimate_parasitics -placement
+    extract_corners $results_dir/closure_clock.spef
+    port_register_moves 1
+  }
+  puts "closure: [llength $splits] clock buffers inserted, [llength $moves] port registers moved, [dict size $clock_touched] clock nets to route again"
+  report_figures clock
+}
+
+# ==============================================================================
+# Frozen clock tree
+# ==============================================================================
+
+# Clock nets and the buffers that drive them stay exactly as the tree left
+# them. A clock gate cannot be dont_touch, since repair then stops at the
+# first buffer it needs ahead of the gate's enable (RSZ-3006), so the gates
+# are kept by barring every other clock-gate cell instead.
+set frozen_nets  {}
+set frozen_insts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend frozen_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend frozen_insts [$iterm getInst]
+    }
+  }
+}
+set_dont_use [get_lib_cells */ICG*]
+foreach object [concat $frozen_nets $frozen_insts] {
+  $object setDoNotTouch 1
+}
+puts "closure: [llength $frozen_nets] clock nets and [llength $frozen_insts] clock cells frozen"
+
+
+# ==============================================================================
+# Repair
+# ==============================================================================
 
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 
@@ -266,6 +492,9 @@ foreach inst [concat $inserted $resized $moved] {
     }
   }
 }
+dict for {name net} $clock_touched {
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -276,28 +505,175 @@ puts "closure: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 
-# Detailed routing of a routed block can stop with DRT-1231 on a pin beside a
-# new cell whose own net was not touched. Those nets lose their wires too and
-# the routing runs once more.
 set route_args [list -output_drc $reports_dir/closure_route_drc.rpt -output_maze $results_dir/closure_maze.log \
                   -droute_end_iter 64 -verbose 1]
 set route_log $::env(LOG_DIR)/closure_route.log
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
+
+# Held wires: the router builds and checks every routing window of the die
+# whatever is left to route, which took about 40 GB and over an hour here
+# (run closure1). While the touched nets are routed, every other routed net
+# is therefore turned into a special net whose wires are copied as special
+# wires, so that the router reads them as fixed shapes and neither routes
+# nor checks them against each other. Its own wires are detached first,
+# since the router rewrites every net that owns one, and are attached again
+# afterwards; the copies are then destroyed. The held nets' guides are
+# cleared, as no held net is routed.
+proc hold_wires {block touched changed} {
+  # Changed cells' outlines, binned on a 5 um grid. A net with wires on M1
+  # or M2 over a changed cell loses them and is routed again from its
+  # guides, since a held wire there can cover every access to a new or
+  # resized cell's pins (run closure2, first attempt: 64 shorts on M2 that
+  # the router could not clear). Such a net is not left routed and
+  # unheld: beside held wires, routed regular nets gave the router over a
+  # million violations (second attempt).
+  set bin 5000
+  set margin 0
+  set boxes [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend boxes $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set low_layers {M1 M2}
+
+  set held {}
+  set neighbours 0
+  set shapes 0
+  set path   [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set items {}
+    set near 0
+    set itr [odb::new_dbWirePathItr]
+    odb::dbWirePathItr_begin $itr $wire
+    while {!$near && [odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $itr $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+          lappend items [list via $via {*}[$shape getViaXY]]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          lappend items [list box [$shape getTechLayer] $x0 $y0 $x1 $y1]
+        }
+        if {$layer in $low_layers} {
+          for {set i [expr {$x0 / $bin}]} {!$near && $i <= $x1 / $bin} {incr i} {
+            for {set j [expr {$y0 / $bin}]} {!$near && $j <= $y1 / $bin} {incr j} {
+              if {![dict exists $boxes $i,$j]} {
+                continue
+              }
+              foreach box [dict get $boxes $i,$j] {
+                lassign $box bx0 by0 bx1 by1
+                if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                  set near 1
+                  break
+                }
+              }
+            }
+          }
+          if {$near} {
+            break
+          }
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $itr
+    if {$near} {
+      incr neighbours
+      odb::dbWire_destroy $wire
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $items {
+      if {[lindex $item 0] eq "via"} {
+        lassign $item kind via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        lassign $item kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      }
+    }
+    incr shapes [llength $items]
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $pshape
+  puts "closure: [llength $held] routed nets held as special nets with $shapes shapes"
+  puts "closure: $neighbours routed nets over changed cells routed again"
+  return $held
+}
+
+proc release_wires {held} {
+  set lost 0
+  foreach item $held {
+    lassign $item net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      incr lost
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+  if {$lost} {
+    error "closure: the router wrote wires on $lost held nets"
+  }
+  puts "closure: [llength $held] held nets have their own wires again"
+}
+
+if {$hold_wires} {
+  set held [hold_wires $block $touched [concat $inserted $resized $moved]]
   set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
-  if {!$failed} {
-    break
+  release_wires $held
+  if {$failed} {
+    error "closure: detailed routing with held wires failed: $message"
   }
-  set source [open $route_log]
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
-  close $source
-  if {$attempt == 2 || ![llength $blocked]} {
-    error "closure: detailed routing failed: $message"
-  }
-  foreach {line pin_name} $blocked {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "closure: $pin_name had no access point, its net is routed again"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+} else {
+  # Detailed routing of a routed block can stop with DRT-1231 on a pin
+  # beside a new cell whose own net was not touched. Those nets lose their
+  # wires too and the routing runs once more.
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
+    if {!$failed} {
+      break
+    }
+    set source [open $route_log]
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
+    close $source
+    if {$attempt == 2 || ![llength $blocked]} {
+      error "closure: detailed routing failed: $message"
+    }
+    foreach {line pin_name} $blocked {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        puts "closure: $pin_name had no access point, its net is routed again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
     }
   }
 }
