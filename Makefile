@@ -486,7 +486,8 @@ check-views-fails:
 # Closure on the routed database
 # ==============================================================================
 
-.PHONY: closure closure-eco closure-stage closure-finish closure-fails eco-candidates-closure
+.PHONY: closure closure-eco closure-stage closure-route closure-result closure-finish closure-fails \
+        eco-candidates-closure
 
 # Each revision is a flow variant of its own beside the base, which it reads
 # and never writes. The ECO revision adds its own SDC and a cap on changed
@@ -525,17 +526,36 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
 closure-eco:
 	$(MAKE) closure $(ECO_SETTINGS)
 
+# Three sessions: repair and placement, detailed routing of the touched nets
+# (a session of its own, flow/closure_common.tcl says why) and the routed
+# result. With CLOSURE_ROUTE=0 the first stops after its figures.
+CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES) \
+	        CLOSURE_BASE=$(CLOSURE_BASE) CLOSURE_SDC=$(CLOSURE_SDC) \
+	        CLOSURE_SLEW_MARGIN=$(CLOSURE_SLEW_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
+	        CLOSURE_CHANGE_CAP=$(CLOSURE_CHANGE_CAP) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
+	        CLOSURE_CLOCK_EDITS=$(CLOSURE_CLOCK_EDITS) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES)
+
 closure-stage:
 	mkdir -p $(CLOSURE_LOGS)
-	/usr/bin/time -o $(CLOSURE_LOGS)/6_0_closure.time -f "closure: elapsed %e s, peak memory %M kB" \
-	  $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES) \
-	    RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure \
-	    CLOSURE_BASE=$(CLOSURE_BASE) CLOSURE_SDC=$(CLOSURE_SDC) \
-	    CLOSURE_SLEW_MARGIN=$(CLOSURE_SLEW_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
-	    CLOSURE_CHANGE_CAP=$(CLOSURE_CHANGE_CAP) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
-	    CLOSURE_CLOCK_EDITS=$(CLOSURE_CLOCK_EDITS) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES) run
+	/usr/bin/time -o $(CLOSURE_LOGS)/6_0_closure.time -f "closure: repair session %e s, peak memory %M kB" \
+	  $(CLOSURE_RUN) RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
 	cat $(CLOSURE_LOGS)/6_0_closure.time
-	grep -q "^closure: stage time" $(CLOSURE_LOGS)/6_0_closure.log
+	if [ "$(CLOSURE_ROUTE)" = 0 ]; then \
+	  grep -q "^closure: stage time" $(CLOSURE_LOGS)/6_0_closure.log; \
+	else \
+	  $(MAKE) closure-route closure-result; \
+	fi
+
+closure-route:
+	/usr/bin/time -o $(CLOSURE_LOGS)/6_0_closure_route.time -f "closure: routing session %e s, peak memory %M kB" \
+	  $(CLOSURE_RUN) RUN_SCRIPT=$(CURDIR)/flow/closure_route.tcl RUN_LOG_NAME_STEM=6_0_closure_route run
+	cat $(CLOSURE_LOGS)/6_0_closure_route.time
+
+closure-result:
+	/usr/bin/time -o $(CLOSURE_LOGS)/6_0_closure_result.time -f "closure: result session %e s, peak memory %M kB" \
+	  $(CLOSURE_RUN) RUN_SCRIPT=$(CURDIR)/flow/closure_finish.tcl RUN_LOG_NAME_STEM=6_0_closure_result run
+	cat $(CLOSURE_LOGS)/6_0_closure_result.time
+	grep -q "^closure: result session" $(CLOSURE_LOGS)/6_0_closure_result.log
 
 # The flow's final report and GDS, on the variant's 6_1_fill.odb
 closure-finish:

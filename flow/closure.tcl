@@ -2,12 +2,9 @@
 # closure.tcl: slew, setup and hold repair on the routed slice
 # ==============================================================================
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/closure_common.tcl
 
 set start_time  [clock seconds]
-set results_dir $::env(RESULTS_DIR)
-set reports_dir $::env(REPORTS_DIR)
 set base_odb    $::env(CLOSURE_BASE)
 set slew_margin $::env(CLOSURE_SLEW_MARGIN)
 set hold_margin $::env(CLOSURE_HOLD_MARGIN)
@@ -25,13 +22,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Base cells
 # ==============================================================================
 
-# Standard cells as in the README's count: taps, fill, decaps and end caps
-# left out
-proc is_standard_cell {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && ![regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]}]
-}
-
 remove_fillers
 
 set base_cells 0
@@ -48,21 +38,6 @@ puts "closure: $base_cells standard cells in the base database"
 # Extraction
 # ==============================================================================
 
-# The sign-off also sets via resistances on the technology before it
-# extracts. Without -lef_res the extraction takes its resistances from the
-# rules file, and full1's SPEF came out the same byte for byte without them,
-# so they are not set here.
-define_process_corner -ext_model_index 0 X
-
-# One extraction serves the slow and the fast corner, as in the sign-off
-proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Nets that repair changes are estimated from placement, every other net
 # keeps its extracted parasitics
 estimate_parasitics -placement
@@ -72,61 +47,6 @@ extract_corners $results_dir/closure_base.spef
 # clock nets carry their extracted parasitics
 set ::clock_tree_built 1
 read_sdc $::env(CLOSURE_SDC)
-
-# ==============================================================================
-# Figures
-# ==============================================================================
-
-# Timing at the slow corner for setup and slew and at the fast corner for
-# hold. ECO candidates are data nets over 90 ps and hold endpoints under 5 ps,
-# which fail at the ECO revision's uncertainty. Review R9's own count takes
-# the endpoints under 10 ps, so that count is printed beside it.
-proc report_figures {stage} {
-  set setup_wns [sta::worst_slack -corner slow -max]
-  set setup_tns [sta::total_negative_slack -corner slow -max]
-  set hold_slow [sta::worst_slack -corner slow -min]
-  set hold_fast [sta::worst_slack -corner fast -min]
-  set setup_misses [sta::endpoint_violation_count max]
-  set hold_misses  [sta::endpoint_violation_count min]
-  set slew_misses  [sta::max_slew_violation_count]
-
-  set slow_nets {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin slew_max] > 90.0 && ![llength [get_property $pin clocks]]} {
-      set net [$pin net]
-      if {$net ne "NULL"} {
-        dict set slow_nets [get_full_name $net] 1
-      }
-    }
-  }
-  foreach port [all_outputs] {
-    if {[get_property $port slew_max] > 90.0} {
-      dict set slow_nets [get_full_name $port] 1
-    }
-  }
-
-  set hold_under_5  0
-  set hold_under_10 0
-  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 \
-                 -endpoint_path_count 1 -slack_max 10.0] {
-    incr hold_under_10
-    if {[$end slack] < 5e-12} {
-      incr hold_under_5
-    }
-  }
-
-  puts [format "closure: %-6s setup WNS %7.1f ps, TNS %9.1f ps, %d endpoints at SS" \
-          $stage $setup_wns $setup_tns $setup_misses]
-  puts [format "closure: %-6s hold WNS %7.1f ps at SS, %7.1f ps at FF, %d endpoints" \
-          $stage $hold_slow $hold_fast $hold_misses]
-  puts [format "closure: %-6s %d slew misses, %d data nets over 90 ps at SS" \
-          $stage $slew_misses [dict size $slow_nets]]
-  puts [format "closure: %-6s hold endpoints at FF, %d under 5 ps, %d under 10 ps" \
-          $stage $hold_under_5 $hold_under_10]
-  puts [format "closure: %-6s ECO candidates %d (data nets over 90 ps and hold under 5 ps)" \
-          $stage [expr {[dict size $slow_nets] + $hold_under_5}]]
-  report_check_types -max_slew -violators > $::env(REPORTS_DIR)/closure_${stage}_slew.rpt
-}
 
 report_figures before
 report_checks -path_delay max -scenes slow -fields {slew cap} -digits 1 > $reports_dir/closure_before_setup.rpt
@@ -505,10 +425,6 @@ puts "closure: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 
-set route_args [list -output_drc $reports_dir/closure_route_drc.rpt -output_maze $results_dir/closure_maze.log \
-                  -droute_end_iter 64 -verbose 1]
-set route_log $::env(LOG_DIR)/closure_route.log
-
 # Held wires: the router builds and checks every routing window of the die
 # whatever is left to route, which took about 40 GB and over an hour here
 # (run closure1). While the touched nets are routed, every other routed net
@@ -516,8 +432,9 @@ set route_log $::env(LOG_DIR)/closure_route.log
 # wires, so that the router reads them as fixed shapes and neither routes
 # nor checks them against each other. Its own wires are detached first,
 # since the router rewrites every net that owns one, and are attached again
-# afterwards; the copies are then destroyed. The held nets' guides are
-# cleared, as no held net is routed.
+# afterwards, in the result session, which then destroys the copies. The
+# held nets' guides are cleared, as no held net is routed. The nets and
+# their wires' ids go to closure_held.txt.
 proc hold_wires {block touched changed} {
   # Changed cells' outlines, binned on a 5 um grid. A net with wires on M1
   # or M2 over a changed cell loses them and is routed again from its
@@ -628,85 +545,17 @@ proc hold_wires {block touched changed} {
   return $held
 }
 
-proc release_wires {held} {
-  set lost 0
-  foreach item $held {
-    lassign $item net wire swire
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      incr lost
-      odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-  }
-  if {$lost} {
-    error "closure: the router wrote wires on $lost held nets"
-  }
-  puts "closure: [llength $held] held nets have their own wires again"
-}
-
 if {$hold_wires} {
   set held [hold_wires $block $touched [concat $inserted $resized $moved]]
-  set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
-  release_wires $held
-  if {$failed} {
-    error "closure: detailed routing with held wires failed: $message"
+  set listing [open $results_dir/closure_held.txt w]
+  foreach item $held {
+    lassign $item net wire swire
+    puts $listing [list [$net getName] [$wire getId]]
   }
+  close $listing
 } else {
-  # Detailed routing of a routed block can stop with DRT-1231 on a pin
-  # beside a new cell whose own net was not touched. Those nets lose their
-  # wires too and the routing runs once more.
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    set failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} message]
-    if {!$failed} {
-      break
-    }
-    set source [open $route_log]
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
-    close $source
-    if {$attempt == 2 || ![llength $blocked]} {
-      error "closure: detailed routing failed: $message"
-    }
-    foreach {line pin_name} $blocked {
-      set iterm [$block findITerm $pin_name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        puts "closure: $pin_name had no access point, its net is routed again"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-      }
-    }
-  }
+  file delete -force $results_dir/closure_held.txt
 }
 
-set source [open $reports_dir/closure_route_drc.rpt]
-set violations [regexp -all {violation type} [read $source]]
-close $source
-puts "closure: $violations violations after detailed routing"
-if {$violations} {
-  error "closure: detailed routing left $violations violations"
-}
-if {![design_is_routed]} {
-  error "closure: nets are left unrouted"
-}
-if {[check_antennas -report_file $reports_dir/closure_antennas.log]} {
-  error "closure: antenna violations after detailed routing, see closure_antennas.log"
-}
-
-# ==============================================================================
-# Fill and results
-# ==============================================================================
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-extract_corners $results_dir/closure.spef
-report_figures after
-report_checks -path_delay max -scenes slow -fields {slew cap} -digits 1 > $reports_dir/closure_after_setup.rpt
-report_checks -path_delay min -scenes fast -fields {slew cap} -digits 1 > $reports_dir/closure_after_hold.rpt
-
-write_db  $results_dir/6_1_fill.odb
-write_sdc -no_timestamp $results_dir/6_1_fill.sdc
-file copy -force $results_dir/6_1_fill.sdc $results_dir/6_final.sdc
-
-puts [format "closure: stage time %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
+write_db $results_dir/6_0_closure_placed.odb
+puts [format "closure: repair session %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]

@@ -85,3 +85,6 @@ Each decisive run has a record in this folder.
 - ``closure1.rst``: the closure stage on full1's routed database, with its
   correlation to the sign-off, the base and ECO repairs up to routing, which
   did not finish for memory, and the cause of the end unit's long path.
+- ``closure2.rst``: the base revision's closure stage on full2's routed
+  database, with the clock edits, held wires for detailed routing in four
+  attempts, the routed result and its sign-off.

@@ -178,15 +178,23 @@ and `make scan-shift-cts` (with their `-fails` cases) check the chains as
 stitched after the tree; `make clock-gates` reports the gates' fanout and
 spread on the placed database.
 
-The closure stage (`flow/closure.tcl`) repairs slew, setup and hold on the
-routed database and routes again only the nets it touched, as a flow
-variant of its own beside the base: `make closure` for the base revision and
-`make closure-eco` for the ECO revision, with its own SDC and a 4% cap on
-changed cells. Each writes `6_1_fill.odb` of its variant and runs the flow's
-final report and GDS on it. `make closure-stage CLOSURE_ROUTE=0` stops after
-repair and the change count. Its detailed routing needs about 40 GB on 8
-threads (run closure1), and `make closure-fails` shows the stage refusing a
-missing database and a broken cap. Detailed routing runs on 14 threads
+The closure stage repairs slew, setup and hold on the routed database and
+routes again only the nets it touched, as a flow variant of its own beside
+the base: `make closure` for the base revision and `make closure-eco` for
+the ECO revision, with its own SDC and a 4% cap on changed cells. It runs
+in three sessions: `flow/closure.tcl` (in the base revision, clock edits on
+the routed tree first; then repair, placement of the changed cells,
+incremental global routing, and the untouched routed nets held as fixed
+special wires), `flow/closure_route.tcl` (detailed routing alone) and
+`flow/closure_finish.tcl` (the held nets' own wires back, routing checks,
+fill, extraction and figures), then the flow's final report and GDS on its
+`6_1_fill.odb`. `make closure-stage CLOSURE_ROUTE=0` stops after repair and
+the change count, and `make closure-fails` shows the stage refusing a
+missing database and a broken cap. Its detailed routing ran to 0
+violations in 43 minutes on 8 threads at 28.8 GB, but the router then
+crashes while writing its pin access (run closure2), so no closed database
+exists yet.
+Detailed routing runs on 14 threads
 (`ROUTE_CORES`), the other stages on 8. The routed picture comes from `$PYTHON_EXE scripts/gds_picture.py GDS PNG`.
 `make signoff` runs the whole flow from a clean checkout to GDS, then
 `make closure` and `make closure-eco`, and signs off both revisions, each
