@@ -452,8 +452,10 @@ clock insertion at SS           latest 424.8 ps, mean 363.0 ps, against      ful
                                 about 300 ps
 skew between the clock ports    ``lite_clk`` -36.4 to +4.7 ps from ``clk``,  full1, views
                                 against 20 ps both ways (section 6.5)
-routed result of the closure    none: detailed routing stopped at 39.2 and   closure1
-stage, either revision          38.7 GB in its first pass
+routed result of the closure    base: routed with 0 violations, but setup    closure2
+stage                           -23.4 ps at SS and hold -9.4 ps at FF in
+                                the stage's extraction, not signed off;
+                                ECO: not run from a closed base
 clock-tree pins over 90 ps in   83 at SS, worst 180.0 ps, on full1 with the  closure1
 the ECO revision                ECO SDC (86 at the stage's estimate)
 =============================== ============================================ ================

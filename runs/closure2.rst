@@ -137,3 +137,48 @@ had been cleared (``clearPrefAccessPoints``), with or without also clearing
 the masters' pin access. The flow's router had left those points, and the
 router's own update then refers to some that it has replaced. The routing
 session now clears them before routing (try e).
+
+5. Routed result
+================
+
+Try e's routing session took 25.2 min on 14 threads (peak 25.9 GB; repair session 14.3 min, result session 3.8 min): pin access for every
+instance (the cleared points), a first pass of 7,314 violations and 0 after
+the eleventh pass, as in try c. The result session gave every held net its
+own wires back, found no violation and no unrouted net, and extracted the
+routed database as the sign-off does.
+
+.. code-block:: text
+
+   closure: 84481 held nets have their own wires again
+   closure: 0 violations after detailed routing
+   closure: after  setup WNS   -23.4 ps, TNS    -440.3 ps, 40 endpoints at SS
+   closure: after  hold WNS    10.4 ps at SS,    -9.4 ps at FF, 5 endpoints
+   closure: after  0 slew misses, 49 data nets over 90 ps at SS
+   closure: after  hold endpoints at FF, 35 under 5 ps, 246 under 10 ps
+   closure: after  ECO candidates 84 (data nets over 90 ps and hold under 5 ps)
+   closure: result session 3.4 min
+
+No pin is over 120 ps any more, clock pins included, where full2 had 29.
+Setup and hold are not closed: the repair's estimate had read +0.3 ps and
++5.1 ps at FF. The worst setup path ends in pipe 5
+(``g_pipe[5].u_pipe.node[2]`` to ``g_context[4].u_context.window[18]``,
+-23.4 ps) and the worst hold path in pipe 4 (``read_index[1]`` to
+``step_index[1]``, -9.4 ps at FF), the two pipes whose gate nets got clock
+splits (``clock_split_3`` and ``clock_split_4``). The repair timed the new
+clock nets from placement estimates, and their routed delays differ; the
+rerouted nets over changed cells (1,529) changed too. The paths were read
+from the stage's after-reports, not yet traced stage by stage.
+
+The stage's figures match the sign-off's to 0.1 ps on full1 (run
+closure1). This result has not been through the flow's final report, GDS or
+sign-off in this run.
+
+6. What follows
+===============
+
+- A second closure round on this routed result, without clock edits, which
+  repairs against extracted parasitics throughout; then the flow's final
+  report, GDS and sign-off.
+- Or: route the clock edits before the repair, so that the repair sees
+  routed clock nets.
+- Then the ECO revision from the closed base.

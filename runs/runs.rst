@@ -17,8 +17,10 @@ Area is the standard-cell and macro area after detailed placement. The
 cts5 and cts6 rows are the repair's own figures at the end of the clock-tree
 stage (endpoint TNS, hold at its 5 ps margin) with the tree-stage design
 area; cts6 is its adopted p99 variant and cts7 its cts7a variant.
-closure1 row is the closure stage's own estimate after repair, before the
-changed nets were routed.
+closure1 row and the first closure2 row are the closure stage's own
+estimates after repair, before the changed nets were routed; the second
+closure2 row is the stage's own extraction of its routed result, hold at FF
+(no mode set, DRC the router's count).
 
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 Run      Stage      Mode   WNS (ps) TNS (ps) Hold   Overflow  DRC  Area (um2)
@@ -47,6 +49,10 @@ cts6     clock tree none   +0.6     0.0      +5.0   none      none 37,630
 cts7     clock tree none   +0.6     0.0      +5.0   none      none 37,628
 closure1 repair,    none   +0.0     0.0      +5.0   none      none not read
          not routed
+closure2 repair,    none   +0.3     0.0      +5.1   none      none not read
+         not routed
+closure2 routed,    none   -23.4    -440.3   -9.4   none      0    not read
+         extracted
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records

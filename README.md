@@ -27,6 +27,10 @@ with the scan port buffers of commit c54e1aa, the clock tree of commit
 detailed routing, fill and GDS with the committed stage scripts, signed off
 by `signoff run` with the configuration of commit 4976d2c, its files
 pointed at full2's database. Function figures are from the same sign-off run.
+Figures marked closure2 are the closure stage's own extraction of its
+routed result on full2 (`runs/closure2.rst`), with the stage scripts of
+commit 9ce349c (8 threads, 14 for the routing session); they have not been
+signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,10 +40,10 @@ pointed at full2's database. Function figures are from the same sign-off run.
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | bench `latency` |
 | Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,219 standard cells routed (full1: 90,832; taps and fill left out) | place2, full2 |
 | Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | synth_pipes |
-| Core clock 937.5 MHz, func at SS | WNS 0 | -39.3 ps, TNS -678.7 ps, 42 endpoints; the closure stage's estimate after repair is +0.2 ps, not yet routed | full2, signoff slack |
-| Hold at every corner | met, 5 ps uncertainty | -0.2 ps at TT (one `clk` to `lite_clk` path), -7.5 ps at FF (3 key-store write-data endpoints); +5.0 ps at FF in the closure stage's estimate | full2, signoff slack |
-| Max transition | 120 ps (90 ps in the ECO revision) | 29 pins over at SS, worst 146.9 ps, on the clock nets of the widest clock gate's leaves; 7 left in the closure stage's estimate, all in the frozen clock tree | full2, signoff electrical |
-| Clock slew and port skew | signoff's clock limits | clock slew passes at TT in both modes (full1: 50 pins over 60 ps); one port register, `u_result_unit.beat_truncated`, 59.5 ps after the mean at SS against 53.3 ps | full2, signoff clocks |
+| Core clock 937.5 MHz, func at SS | WNS 0 | -39.3 ps, TNS -678.7 ps, 42 endpoints (full2 sign-off); after the closure stage, routed: -23.4 ps, TNS -440.3 ps, 40 endpoints in the stage's own extraction, not yet signed off | full2, signoff slack; closure2 |
+| Hold at every corner | met, 5 ps uncertainty | -0.2 ps at TT (one `clk` to `lite_clk` path), -7.5 ps at FF (3 key-store write-data endpoints) (full2 sign-off); after the closure stage, routed: -9.4 ps at FF, 5 endpoints, in its own extraction | full2, signoff slack; closure2 |
+| Max transition | 120 ps (90 ps in the ECO revision) | 29 pins over at SS, worst 146.9 ps, on the clock nets of the widest clock gate's leaves (full2 sign-off); none over 120 ps after the closure stage's clock splits and routing, in its own extraction (49 data nets over 90 ps) | full2, signoff electrical; closure2 |
+| Clock slew and port skew | signoff's clock limits | clock slew passes at TT in both modes (full1: 50 pins over 60 ps); one port register, `u_result_unit.beat_truncated`, 59.5 ps after the mean at SS against 53.3 ps (full2 sign-off); the closure stage moved it one buffer earlier, 47.7 ps at most at its estimate, not signed off | full2, signoff clocks; closure2 |
 | Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | full2, signoff |
 | Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | full2, `make check-floorplan-final` |
 | M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | full2, `scripts/check_layout.py` |
@@ -56,7 +60,7 @@ pointed at full2's database. Function figures are from the same sign-off run.
 | Coverage | 90% of lines and branches | 100% lines, 99.76% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 (85.0%) | full2, signoff mutants |
 | Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles | full2, `make four-state-netlist` |
-| ECO revision | 10 ps hold, 90 ps transition, 4% of instances | written, not routed: the closure stage's ECO variant (`make closure-eco`), its SDC (`flow/ucm_slice_eco.sdc`) and its sign-off configuration (`signoff/ucm_slice_eco.toml`, with the frozen base and the 4% goal). At the stage's estimate from full2's routed database, 2,114 cells (2.51%) change for +0.2 ps setup and +2.0 ps hold at FF with no data net over 90 ps, and 17 frozen clock-tree pins stay over 90 ps (full1: 3,038 cells, 3.34%). Detailed routing did not finish, so no ECO database exists and its sign-off and own checks have not run | closure1, full2 |
+| ECO revision | 10 ps hold, 90 ps transition, 4% of instances | written, not run from a closed base: the closure stage's ECO variant (`make closure-eco`), its SDC (`flow/ucm_slice_eco.sdc`) and its sign-off configuration (`signoff/ucm_slice_eco.toml`, with the frozen base and the 4% goal). At the stage's estimate from full2's routed database, 2,114 cells (2.51%) change for +0.2 ps setup and +2.0 ps hold at FF. No ECO database exists, so its sign-off and own checks have not run | closure1, full2 |
 
 ## Status
 
@@ -76,19 +80,28 @@ the skew of one port register at SS (59.5 ps against 53.3 ps). The record
 check failed only because the pending list still held a row for it, which
 is now removed.
 
-The closure stage (`flow/closure.tcl`) is written and, on full2's routed
-database, repairs to +0.2 ps of setup, +5.0 ps of hold at FF and no data
-net over 90 ps by its own estimate, with 585 standard cells changed
-(0.69%). Its detailed routing of the changed nets has not run to the end on
-any database: it needs about 40 GB and over an hour, because the router's
-first pass still covers the whole die (run closure1). The closure stage's
-figures on full1 matched the sign-off's to 0.1 ps.
+Run closure2 took the base revision's closure stage through detailed
+routing for the first time, on full2's routed database (`runs/closure2.rst`).
+The stage first splits clock nets whose far loads pass 85 ps at SS (eight
+`BUFx16f`) and moves the late port register one buffer earlier, then
+repairs (753 cells changed, 0.89%), and routes only the 1,500 touched nets
+and 1,529 nets over changed cells while every other routed net is held as
+fixed special wires. Routing reached 0 violations in 25 minutes on 14
+threads at 25.9 GB, against over an hour and about 40 GB that never
+finished (run closure1). The router had crashed twice while writing its
+result; clearing each pin's preferred access points before routing cured
+it. The stage's own extraction of the routed result reads no pin over
+120 ps, but setup -23.4 ps at SS and hold -9.4 ps at FF, in the two pipes
+whose clock nets were split and repaired on placement estimates. The
+result has not been through the final report, GDS and sign-off; the next
+step is a second closure round on it without clock edits.
 
-The CI trial of commit fef10f4 on a clean clone with an empty HOME passed
-in 25 minutes, with a closure-stage estimate on four threads beside it;
-those of 4af5567, ad9c265 and 03efafe took 28, 38 and 51 minutes, against
-the aim of 20 minutes (`runs/ci_time.rst`). Later commits change only the
-README and run records.
+The CI trial of commit 931f90d on a clean clone with an empty HOME passed
+in 30 minutes at a lower priority beside a detailed routing run; that of
+fef10f4 passed in 25 minutes, and those of 4af5567, ad9c265 and 03efafe
+took 28, 38 and 51 minutes, against the aim of 20 minutes
+(`runs/ci_time.rst`). Later commits change only the closure stage, which CI
+does not run, and documents.
 
 RTL freeze: the RTL is frozen at the `rtl/` folder of commit 65ce84e, with a
 die of 357.210 x 224.640 um (80,243.6 um2) and a core of 352.890 x 220.320 um
@@ -110,21 +123,24 @@ changes need a reason from a report, a review or a failing test.
   review R9 (724 against 1,000); the hand-off views target and its checks
   (`make views`, `make check-views`, tried on full1); the project's own
   checks of the routed targets, each seen to fail on a broken input.
-- Open, in `signoff/pending`: setup at SS (-39.3 ps) and hold (-0.2 ps at
-  TT, -7.5 ps at FF) until the closure stage routes; 29 clock-net pins over
-  the slew limit under the widest clock gates; one port register's skew
+- Open, in `signoff/pending`: setup at SS (-39.3 ps in full2's sign-off,
+  -23.4 ps after the closure stage's routing) and hold (-7.5 ps at FF,
+  -9.4 ps after it); 29 clock-net pins over the slew limit under the widest
+  clock gates in full2's sign-off (none in the closure stage's routed
+  result, not yet signed off); one port register's skew
   (`u_result_unit.beat_truncated`, 59.5 ps after the mean at SS in the
-  sign-off); clock skew (93.2 ps) and insertion delay (424.8 ps) against the
+  sign-off, moved earlier by the closure stage); clock skew (93.2 ps) and insertion delay (424.8 ps) against the
   plan's budget; the clock-port skew that full1's views allow; the ECO
-  revision, whose stage, SDC and configuration exist but whose routing has
-  not run, and whose 90 ps limit also binds the frozen clock tree (83 pins
+  revision, whose stage, SDC and configuration exist but which has not run
+  from a closed base, and whose 90 ps limit also binds the frozen clock tree (83 pins
   over it on full1).
-- Weaknesses found and not yet acted on: the closure stage's detailed
-  routing covers the whole die (about 40 GB, over an hour) however few nets
-  changed; a CI trial takes 25 to 38 minutes, not 20; `make signoff`
+- Weaknesses found and not yet acted on: the closure stage repairs timing
+  on placement estimates of the clock nets it has just split, and routing
+  then misses by up to 23.4 ps (run closure2); a CI trial takes 25 to 38 minutes, not 20; `make signoff`
   with both revisions has not been timed; from the stage times measured
-  (about 3 h 10 min to GDS, a sign-off of 44 min for each revision, and two
-  closure routes of over an hour each) it would come near eight hours.
+  (about 3 h 10 min to GDS, a closure stage of about 45 min on 14 routing
+  threads and 15 min of final report and GDS for each revision, and a
+  sign-off of 44 min for each) it would take about 6 h 30 min.
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
