@@ -173,12 +173,39 @@ The stage's figures match the sign-off's to 0.1 ps on full1 (run
 closure1). This result has not been through the flow's final report, GDS or
 sign-off in this run.
 
+The project's own clock and ECO checks ran on the result's final database
+and SPEF after the flow's final report (``make clock-targets`` and ``make
+eco-candidates`` with ``WORK=build/full2 CHECK_VARIANT=closure``):
+
+.. code-block:: text
+
+   FIGURE clock_insertion_clk_ps 435.2
+   FIGURE clock_skew_clk_ps 106.3
+   FIGURE clock_slew_max_ps 54.0
+   FAIL port_skew_clk: 65.9 ps from the mean at worst (u_walk_core.g_pipe[4].u_pipe.step_valid$_SDFF_PN0_), 1 of 394 port registers over 53.3 ps
+   FIGURE eco_slew_nets 49
+   FIGURE eco_clock_slew_nets 0
+   FIGURE eco_hold_endpoints_under_5ps 32
+   PASS eco_candidates: 286 nets and endpoints, under 1000 required
+
+No clock net is over 90 ps at SS any more (full2: 4), so the tree that the
+ECO revision keeps meets its 90 ps in this check. Skew rose from 93.2 to
+106.3 ps and insertion from 424.8 to 435.2 ps. ``beat_truncated`` is no
+longer the late port register, but ``g_pipe[4].u_pipe.step_valid`` now is,
+at 65.9 ps: it hangs under pipe 4's gate, whose far leaf got a split
+buffer, and the stage judged port registers on placement estimates of the
+split nets (49.8 ps against the port registers' mean before the splits).
+The GDS and the sign-off did not run on this result in this session.
+
 6. What follows
 ===============
 
 - A second closure round on this routed result, without clock edits, which
   repairs against extracted parasitics throughout; then the flow's final
   report, GDS and sign-off.
+- Judge splits and port registers on routed clock nets: route the split
+  nets first, or limit a split to leaves whose move keeps every port
+  register within the limit.
 - Or: route the clock edits before the repair, so that the repair sees
   routed clock nets.
 - Then the ECO revision from the closed base.

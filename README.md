@@ -49,8 +49,8 @@ signed off.
 | M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | full2, `scripts/check_layout.py` |
 | SLVT cells | under 28% | 7.67% | full2, `scripts/check_layout.py` |
 | Hold buffers | under 10% of cell area | 1.97% (3,091 buffers; full1: 5.27%) | full2, `scripts/check_layout.py` |
-| Clock skew and insertion at SS | under 40 ps, about 300 ps | 93.2 ps, latest 424.8 ps, mean 363.0 ps (full1: 149.6 and 500.3 ps) | full2, `scripts/clock_targets.tcl` |
-| ECO candidates (review R9) | under 1,000 nets over 90 ps and hold endpoints under 10 ps | 323 data nets and 4 clock nets over 90 ps, 401 hold endpoints under 10 ps at FF (69 under 5 ps), 724 in all (full1: 2,502) | full2, `scripts/eco_candidates.tcl` |
+| Clock skew and insertion at SS | under 40 ps, about 300 ps | 93.2 ps, latest 424.8 ps, mean 363.0 ps (full1: 149.6 and 500.3 ps); after the closure stage's clock splits, routed: 106.3 ps, latest 435.2 ps, and one port register (`g_pipe[4].u_pipe.step_valid`) 65.9 ps from the mean | full2, closure2, `scripts/clock_targets.tcl` |
+| ECO candidates (review R9) | under 1,000 nets over 90 ps and hold endpoints under 10 ps | 323 data nets and 4 clock nets over 90 ps, 401 hold endpoints under 10 ps at FF (69 under 5 ps), 724 in all (full1: 2,502); after the closure stage, routed: 49 data nets and no clock net over 90 ps, 32 hold endpoints under 5 ps, 286 in all | full2, closure2, `scripts/eco_candidates.tcl` |
 | Routing and DRC | no overflow, no DRC | no global-route overflow; detailed routing ended with 0 violations and no antenna violation; signoff drc 0 in 166 of 828 windows, routing passes | full2, signoff drc |
 | Power | reported | 79.4 mW at TT on the workload (full1: 84.2 mW) | full2, signoff power |
 | Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | full2, signoff ir |
