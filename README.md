@@ -207,9 +207,10 @@ fill, extraction and figures), then the flow's final report and GDS on its
 `6_1_fill.odb`. `make closure-stage CLOSURE_ROUTE=0` stops after repair and
 the change count, and `make closure-fails` shows the stage refusing a
 missing database and a broken cap. Its detailed routing ran to 0
-violations in 43 minutes on 8 threads at 28.8 GB, but the router then
-crashes while writing its pin access (run closure2), so no closed database
-exists yet.
+violations in 25 minutes on 14 threads at 25.9 GB (run closure2), after the
+routing session clears each pin's preferred access points, without which
+the router crashed while writing its result. `CLOSURE_CORES` sets its
+threads (8 by default; run closure2 routed with 14).
 Detailed routing runs on 14 threads
 (`ROUTE_CORES`), the other stages on 8. The routed picture comes from `$PYTHON_EXE scripts/gds_picture.py GDS PNG`.
 `make signoff` runs the whole flow from a clean checkout to GDS, then
