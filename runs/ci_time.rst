@@ -114,3 +114,8 @@ earlier trials and the new ``unmatched-fails`` case. The trial of commit
 fef10f4, which adds the shared sign-off settings file and the ECO
 revision's configuration, passed in 25 min 1 s with only a closure-stage
 estimate on four threads beside it.
+The trial of commit 931f90d, the first with the closure stage's clock
+edits and held wires (which CI does not run), passed in 30 min 11 s at a
+lower priority (nice 5) beside the closure stage's detailed routing on
+eight threads. Later commits change the closure stage's scripts, the
+Makefile's closure targets and documents; no trial ran on them.
