@@ -197,6 +197,9 @@ buffer, and the stage judged port registers on placement estimates of the
 split nets (49.8 ps against the port registers' mean before the splits).
 The GDS and the sign-off did not run on this result in this session.
 
+``make closure-fails`` ran with the three-session stage on full2's database
+and passed: the missing base and the 0.01% cap were each rejected.
+
 6. What follows
 ===============
 
