@@ -388,13 +388,15 @@ scan-shift-cts-fails:
 # Hand-off views
 # ==============================================================================
 
-# One set of views for each revision: the base from the flow's final
-# database, and later the ECO revision from its own database, SDC and folder
-#   make views REVISION=eco VIEWS_ODB=... VIEWS_GDS=... VIEWS_SDC=...
+# One set of views for each revision, from its final database: the base
+# revision from the closure stage (variant closure), the ECO revision from
+# its own variant and SDC. make views-revisions builds both; make views
+# REVISION=base or REVISION=eco builds one.
 REVISION      ?= base
-VIEWS_ODB     ?= $(RESULTS)/6_final.odb
-VIEWS_GDS     ?= $(RESULTS)/6_final.gds
-VIEWS_SDC     ?= flow/ucm_slice.sdc
+VIEWS_VARIANT  = $(if $(filter eco,$(REVISION)),eco,closure)
+VIEWS_ODB     ?= $(WORK_HOME)/results/asap7/ucm_slice/$(VIEWS_VARIANT)/6_final.odb
+VIEWS_GDS     ?= $(WORK_HOME)/results/asap7/ucm_slice/$(VIEWS_VARIANT)/6_final.gds
+VIEWS_SDC     ?= $(if $(filter eco,$(REVISION)),flow/ucm_slice_eco.sdc,flow/ucm_slice.sdc)
 VIEWS_OUT     ?= build/views/$(REVISION)
 
 # Timing sessions run side by side, each on one thread
@@ -415,7 +417,16 @@ VIEWS_OPENROAD = $(OPENROAD) -no_splash -no_init -threads 1 -exit
 VIEWS_TIMING   = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-liberty/$(mode)/$(corner))) \
                  $(foreach mode,$(VIEWS_MODES),views-sdc/$(mode)/SS)
 
-.PHONY: views views-libs views-layout views-timing check-views check-views-fails
+.PHONY: views views-revisions views-libs views-layout views-timing check-views check-views-fails
+
+# Both revisions' views, each checked; the routed databases stay in each
+# revision's database folder
+views-revisions:
+	failed=""; \
+	for revision in base eco; do \
+	  { $(MAKE) views REVISION=$$revision && $(MAKE) check-views REVISION=$$revision; } || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-revisions: failed:$$failed"; exit 1; fi
 
 views:
 	rm -rf $(VIEWS_HOME)
@@ -500,9 +511,11 @@ CLOSURE_HOLD_MARGIN ?= 5
 CLOSURE_CHANGE_CAP  ?= 0
 CLOSURE_CORES       ?= 8
 CLOSURE_ROUTE       ?= 1
+CLOSURE_SETUP_MARGIN ?= 0
 # The base revision may edit its clock tree (clock nets over the split slew,
 # late port registers); the ECO revision keeps the base's tree
-CLOSURE_CLOCK_EDITS ?= 1
+CLOSURE_CLOCK_SPLITS ?= 1
+CLOSURE_PORT_MOVES   ?= 1
 # Untouched routed nets are held as fixed special wires while the touched
 # nets are routed; 0 routes with every net as it is
 CLOSURE_HOLD_WIRES  ?= 1
@@ -511,8 +524,20 @@ CLOSURE_RESULTS     := $(WORK_HOME)/results/asap7/ucm_slice/$(CLOSURE_VARIANT)
 CLOSURE_LOGS        := $(WORK_HOME)/logs/asap7/ucm_slice/$(CLOSURE_VARIANT)
 CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 
+# The base revision closes in two rounds. The first splits the slow clock
+# nets, moves late port registers and repairs, with the new clock nets
+# estimated from placement (variant closure_tree). The second repairs the
+# first's routed result again, with every clock net extracted, and moves a
+# port register that the routed tree left late; its repair keeps 5 ps of
+# setup margin for the routing of the touched nets (run closure2 lost 23.7 ps
+# of setup and 14.5 ps of hold at FF from estimate to routed result, on the
+# split clock nets).
+CLOSURE_ROUND2 = CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_tree/6_1_fill.odb \
+                 CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5
+
 closure:
-	$(MAKE) closure-stage
+	$(MAKE) closure-stage CLOSURE_VARIANT=closure_tree
+	$(MAKE) closure-stage $(CLOSURE_ROUND2)
 	$(MAKE) closure-finish
 
 # The ECO revision starts from the closed base revision and keeps 2 ps of
@@ -521,10 +546,12 @@ closure:
 # 33% aims at 80 ps.
 ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure/6_final.odb \
                CLOSURE_SDC=$(CURDIR)/flow/ucm_slice_eco.sdc \
-               CLOSURE_SLEW_MARGIN=33 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 CLOSURE_CLOCK_EDITS=0
+               CLOSURE_SLEW_MARGIN=33 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 \
+               CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=5
 
 closure-eco:
-	$(MAKE) closure $(ECO_SETTINGS)
+	$(MAKE) closure-stage $(ECO_SETTINGS)
+	$(MAKE) closure-finish $(ECO_SETTINGS)
 
 # Three sessions: repair and placement, detailed routing of the touched nets
 # (a session of its own, flow/closure_common.tcl says why) and the routed
@@ -533,7 +560,8 @@ CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES)
 	        CLOSURE_BASE=$(CLOSURE_BASE) CLOSURE_SDC=$(CLOSURE_SDC) \
 	        CLOSURE_SLEW_MARGIN=$(CLOSURE_SLEW_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
 	        CLOSURE_CHANGE_CAP=$(CLOSURE_CHANGE_CAP) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
-	        CLOSURE_CLOCK_EDITS=$(CLOSURE_CLOCK_EDITS) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES)
+	        CLOSURE_CLOCK_SPLITS=$(CLOSURE_CLOCK_SPLITS) CLOSURE_PORT_MOVES=$(CLOSURE_PORT_MOVES) \
+	        CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES)
 
 closure-stage:
 	mkdir -p $(CLOSURE_LOGS)

@@ -121,12 +121,11 @@ rewrites all four.
 Each revision of the slice is handed to chip integration as the views listed
 below. ``make views`` writes them from the revision's routed database to
 ``build/views/REVISION``, beside a copy of that database and of the SDC it
-was timed with. The views are built, never committed. The base revision takes
-the flow's final database, and the ECO revision names its own:
-
-.. code-block:: text
-
-   make views REVISION=eco VIEWS_ODB=ODB VIEWS_GDS=GDS VIEWS_SDC=SDC
+was timed with. The views are built, never committed. ``REVISION=base``
+takes the closure stage's final database and the base SDC, and
+``REVISION=eco`` the ECO variant's database and SDC. ``VIEWS_ODB``,
+``VIEWS_GDS`` and ``VIEWS_SDC`` name other inputs, as for run full1, whose
+views were written from the flow's own final database.
 
 The files of one revision are listed below, with MODE ``func`` or ``shift``
 and CORNER ``ss``, ``tt`` or ``ff``.
@@ -412,23 +411,17 @@ own views.
 
 Each revision's views are written by ``make views`` from its own final
 database, GDS and SDC, into ``build/views/base`` and ``build/views/eco``,
-and read back by ``make check-views`` with the same ``REVISION``. The
-commands are given below, with ``R`` for
-``build/flow/results/asap7/ucm_slice``.
+and read back by ``make check-views`` with the same ``REVISION``.
+``make views-revisions`` builds and checks both. The base revision's views
+come from the closure stage's variant ``closure``, the ECO revision's from
+the variant ``eco`` with the ECO SDC.
 
 .. code-block:: text
 
-   make views VIEWS_ODB=R/closure/6_final.odb VIEWS_GDS=R/closure/6_final.gds
-   make check-views
-   make views REVISION=eco VIEWS_ODB=R/eco/6_final.odb VIEWS_GDS=R/eco/6_final.gds \
-     VIEWS_SDC=flow/ucm_slice_eco.sdc
+   make views REVISION=base
+   make check-views REVISION=base
+   make views REVISION=eco
    make check-views REVISION=eco
-
-Without ``VIEWS_ODB`` and ``VIEWS_GDS``, ``make views`` takes the flow's
-own final database before the closure stage, as for run full1. Neither
-revision's database has been built yet (section 7.3), so the views and
-figures of section 6 are those of run full1 and no view of either closed
-revision has been written or checked.
 
 7.3 Known misses
 ----------------

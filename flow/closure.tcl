@@ -9,7 +9,9 @@ set base_odb    $::env(CLOSURE_BASE)
 set slew_margin $::env(CLOSURE_SLEW_MARGIN)
 set hold_margin $::env(CLOSURE_HOLD_MARGIN)
 set change_cap  $::env(CLOSURE_CHANGE_CAP)
-set clock_edits $::env(CLOSURE_CLOCK_EDITS)
+set clock_splits_on $::env(CLOSURE_CLOCK_SPLITS)
+set port_moves_on   $::env(CLOSURE_PORT_MOVES)
+set setup_margin    $::env(CLOSURE_SETUP_MARGIN)
 set hold_wires  $::env(CLOSURE_HOLD_WIRES)
 
 read_db $base_odb
@@ -261,12 +263,19 @@ global_route -start_incremental
 # After each kind of edit every net is estimated again and the routed ones
 # extracted again, so that no net keeps parasitics from before the edit. The
 # port registers are judged with the splits in place, since a split moves
-# the arrivals below it.
-if {$clock_edits} {
+# the arrivals below it. The base revision's first round makes both kinds of
+# edit; its second round, on the first round's routed result, moves port
+# registers only, judged on the routed clock nets (run closure2 had judged
+# them on placement estimates of the split nets and left one at 65.9 ps).
+set splits {}
+set moves  {}
+if {$clock_splits_on} {
   set splits [clock_splits]
   apply_clock_edits $splits {}
   estimate_parasitics -placement
   extract_corners $results_dir/closure_clock.spef
+}
+if {$port_moves_on} {
   set moves [port_register_moves]
   if {[llength $moves]} {
     apply_clock_edits {} $moves
@@ -274,6 +283,8 @@ if {$clock_edits} {
     extract_corners $results_dir/closure_clock.spef
     port_register_moves 1
   }
+}
+if {$clock_splits_on || $port_moves_on} {
   puts "closure: [llength $splits] clock buffers inserted, [llength $moves] port registers moved, [dict size $clock_touched] clock nets to route again"
   report_figures clock
 }
@@ -314,8 +325,10 @@ repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 
 # Pin swapping and buffer removal are left out, since either would change a
 # net that the routing step below cannot find from the changed cells
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal -verbose
+# The setup margin covers the change from the touched nets' placement
+# estimates to their routed wires
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
 
 foreach object [concat $frozen_nets $frozen_insts] {
   $object setDoNotTouch 0
@@ -435,6 +448,60 @@ global_route -end_incremental
 # afterwards, in the result session, which then destroys the copies. The
 # held nets' guides are cleared, as no held net is routed. The nets and
 # their wires' ids go to closure_held.txt.
+# A net that an earlier round held has no guides, and the router leaves a
+# net without guides unrouted without a message (run closure3, first try:
+# 352 nets). Such a net gets guides from its own wires, each shape's box
+# widened to whole global-routing cells on its layer, and each via's cell
+# on both of its layers.
+proc wire_guides {block net wire} {
+  set grid [$block getGCellGrid]
+  set step_x [lindex [$grid getGridX] 1]
+  set step_y [lindex [$grid getGridY] 1]
+  set die [$block getDieArea]
+  set path   [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  set itr    [odb::new_dbWirePathItr]
+  set boxes  [dict create]
+  odb::dbWirePathItr_begin $itr $wire
+  while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $itr $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          dict set boxes [list $layer [$via getTopLayer] $x $y $x $y] 1
+        }
+      } else {
+        set layer [$shape getTechLayer]
+        dict set boxes [list $layer $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $pshape
+  foreach key [dict keys $boxes] {
+    lassign $key layer via_layer x0 y0 x1 y1
+    set x0 [expr {$x0 / $step_x * $step_x}]
+    set y0 [expr {$y0 / $step_y * $step_y}]
+    set x1 [expr {min((($x1 + $step_x - 1) / $step_x) * $step_x, [$die xMax])}]
+    set y1 [expr {min((($y1 + $step_y - 1) / $step_y) * $step_y, [$die yMax])}]
+    if {$x1 <= $x0} {
+      set x1 [expr {min($x0 + $step_x, [$die xMax])}]
+    }
+    if {$y1 <= $y0} {
+      set y1 [expr {min($y0 + $step_y, [$die yMax])}]
+    }
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $via_layer $rect 0
+  }
+}
+
 proc hold_wires {block touched changed} {
   # Changed cells' outlines, binned on a 5 um grid. A net with wires on M1
   # or M2 over a changed cell loses them and is routed again from its
@@ -462,6 +529,7 @@ proc hold_wires {block touched changed} {
 
   set held {}
   set neighbours 0
+  set guided 0
   set shapes 0
   set path   [odb::new_dbWirePath]
   set pshape [odb::new_dbWirePathShape]
@@ -519,6 +587,10 @@ proc hold_wires {block touched changed} {
     odb::delete_dbWirePathItr $itr
     if {$near} {
       incr neighbours
+      if {![llength [$net getGuides]]} {
+        wire_guides $block $net $wire
+        incr guided
+      }
       odb::dbWire_destroy $wire
       continue
     }
@@ -541,7 +613,7 @@ proc hold_wires {block touched changed} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $pshape
   puts "closure: [llength $held] routed nets held as special nets with $shapes shapes"
-  puts "closure: $neighbours routed nets over changed cells routed again"
+  puts "closure: $neighbours routed nets over changed cells routed again, $guided of them with guides from their old wires"
   return $held
 }
 
