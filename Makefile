@@ -512,6 +512,7 @@ CLOSURE_CHANGE_CAP  ?= 0
 CLOSURE_CORES       ?= 8
 CLOSURE_ROUTE       ?= 1
 CLOSURE_SETUP_MARGIN ?= 0
+CLOSURE_WIRE_SCALE  ?= 1
 # The base revision may edit its clock tree (clock nets over the split slew,
 # late port registers); the ECO revision keeps the base's tree
 CLOSURE_CLOCK_SPLITS ?= 1
@@ -524,20 +525,28 @@ CLOSURE_RESULTS     := $(WORK_HOME)/results/asap7/ucm_slice/$(CLOSURE_VARIANT)
 CLOSURE_LOGS        := $(WORK_HOME)/logs/asap7/ucm_slice/$(CLOSURE_VARIANT)
 CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 
-# The base revision closes in two rounds. The first splits the slow clock
+# The base revision closes in three rounds. The first splits the slow clock
 # nets, moves late port registers and repairs, with the new clock nets
 # estimated from placement (variant closure_tree). The second repairs the
-# first's routed result again, with every clock net extracted, and moves a
-# port register that the routed tree left late; its repair keeps 5 ps of
-# setup margin for the routing of the touched nets (run closure2 lost 23.7 ps
-# of setup and 14.5 ps of hold at FF from estimate to routed result, on the
-# split clock nets).
-CLOSURE_ROUND2 = CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_tree/6_1_fill.odb \
-                 CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5
+# first's routed result with every clock net extracted, moves a port
+# register that the routed tree left late, and keeps 5 ps of setup margin
+# (closure_ports). The third changes no clock net, and times the nets it
+# changes with wire estimates scaled by 1.25, between the 75th and 90th
+# percentiles of routed to estimated wire capacitance (closure). Each round
+# lost setup and hold from its estimate to its routed result: run closure2
+# 23.7 ps of setup and 14.5 ps of hold at FF on the split clock nets, run
+# closure3 21.8 ps of setup on long repaired nets and 11.2 ps of hold on
+# the moved port register's clock net.
+CLOSURE_ROUND_PORTS = CLOSURE_VARIANT=closure_ports \
+                      CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_tree/6_1_fill.odb \
+                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5
+CLOSURE_ROUND_FINAL = CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_ports/6_1_fill.odb \
+                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=5 CLOSURE_WIRE_SCALE=1.25
 
 closure:
 	$(MAKE) closure-stage CLOSURE_VARIANT=closure_tree
-	$(MAKE) closure-stage $(CLOSURE_ROUND2)
+	$(MAKE) closure-stage $(CLOSURE_ROUND_PORTS)
+	$(MAKE) closure-stage $(CLOSURE_ROUND_FINAL)
 	$(MAKE) closure-finish
 
 # The ECO revision starts from the closed base revision and keeps 2 ps of
@@ -547,7 +556,7 @@ closure:
 ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure/6_final.odb \
                CLOSURE_SDC=$(CURDIR)/flow/ucm_slice_eco.sdc \
                CLOSURE_SLEW_MARGIN=33 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 \
-               CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=5
+               CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=5 CLOSURE_WIRE_SCALE=1.25
 
 closure-eco:
 	$(MAKE) closure-stage $(ECO_SETTINGS)
@@ -561,7 +570,7 @@ CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES)
 	        CLOSURE_SLEW_MARGIN=$(CLOSURE_SLEW_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
 	        CLOSURE_CHANGE_CAP=$(CLOSURE_CHANGE_CAP) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
 	        CLOSURE_CLOCK_SPLITS=$(CLOSURE_CLOCK_SPLITS) CLOSURE_PORT_MOVES=$(CLOSURE_PORT_MOVES) \
-	        CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES)
+	        CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_WIRE_SCALE=$(CLOSURE_WIRE_SCALE) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES)
 
 closure-stage:
 	mkdir -p $(CLOSURE_LOGS)

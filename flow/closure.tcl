@@ -20,6 +20,19 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Nets that repair changes lose their extracted parasitics and are timed
+# from placement estimates, which fell short in the band: over 1,031 routed
+# nets longer than 20 um, extracted wire capacitance was 1.12 times the
+# estimate at the median and 1.36 times at the 90th percentile (run
+# closure3). The estimate's resistance and capacitance per micron are
+# scaled by CLOSURE_WIRE_SCALE.
+set wire_scale $::env(CLOSURE_WIRE_SCALE)
+set scene [sta::find_scene slow]
+set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9 * $wire_scale}] \
+  -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e9 * $wire_scale}]
+puts [format "closure: signal wires estimated at %.1f ohm/um and %.3f fF/um" \
+        [expr {[est::wire_signal_resistance $scene] * 1e-6}] [expr {[est::wire_signal_capacitance $scene] * 1e9}]]
+
 # ==============================================================================
 # Base cells
 # ==============================================================================
@@ -414,45 +427,12 @@ if {!$::env(CLOSURE_ROUTE)} {
 # Routing of the touched nets
 # ==============================================================================
 
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again from the incremental global route
-set touched [dict create]
-foreach inst [concat $inserted $resized $moved] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $clock_touched {
-  dict set touched $name $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "closure: [dict size $touched] nets to route again"
-
-global_route -end_incremental
-
-# Held wires: the router builds and checks every routing window of the die
-# whatever is left to route, which took about 40 GB and over an hour here
-# (run closure1). While the touched nets are routed, every other routed net
-# is therefore turned into a special net whose wires are copied as special
-# wires, so that the router reads them as fixed shapes and neither routes
-# nor checks them against each other. Its own wires are detached first,
-# since the router rewrites every net that owns one, and are attached again
-# afterwards, in the result session, which then destroys the copies. The
-# held nets' guides are cleared, as no held net is routed. The nets and
-# their wires' ids go to closure_held.txt.
 # A net that an earlier round held has no guides, and the router leaves a
-# net without guides unrouted without a message (run closure3, first try:
-# 352 nets). Such a net gets guides from its own wires, each shape's box
-# widened to whole global-routing cells on its layer, and each via's cell
-# on both of its layers.
+# net without guides unrouted without a message (run closure3: 352 nets,
+# then 94 on resized or moved cells that incremental global routing did not
+# route again). Such a net gets guides from its own wires before they are
+# destroyed, each shape's box widened to whole global-routing cells on its
+# layer, and each via's cell on both of its layers.
 proc wire_guides {block net wire} {
   set grid [$block getGCellGrid]
   set step_x [lindex [$grid getGridX] 1]
@@ -502,6 +482,45 @@ proc wire_guides {block net wire} {
   }
 }
 
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again from the incremental global route
+set touched [dict create]
+foreach inst [concat $inserted $resized $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $clock_touched {
+  dict set touched $name $net
+}
+set guided 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    if {![llength [$net getGuides]]} {
+      wire_guides $block $net $wire
+      incr guided
+    }
+    odb::dbWire_destroy $wire
+  }
+}
+puts "closure: [dict size $touched] nets to route again, $guided of them with guides from their old wires"
+
+global_route -end_incremental
+
+# Held wires: the router builds and checks every routing window of the die
+# whatever is left to route, which took about 40 GB and over an hour here
+# (run closure1). While the touched nets are routed, every other routed net
+# is therefore turned into a special net whose wires are copied as special
+# wires, so that the router reads them as fixed shapes and neither routes
+# nor checks them against each other. Its own wires are detached first,
+# since the router rewrites every net that owns one, and are attached again
+# afterwards, in the result session, which then destroys the copies. The
+# held nets' guides are cleared, as no held net is routed. The nets and
+# their wires' ids go to closure_held.txt.
 proc hold_wires {block touched changed} {
   # Changed cells' outlines, binned on a 5 um grid. A net with wires on M1
   # or M2 over a changed cell loses them and is routed again from its
@@ -627,6 +646,20 @@ if {$hold_wires} {
   close $listing
 } else {
   file delete -force $results_dir/closure_held.txt
+}
+
+# Every net left to route needs guides
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "closure: [llength $unguided] nets to route have no guides ([lrange $unguided 0 4])"
 }
 
 write_db $results_dir/6_0_closure_placed.odb

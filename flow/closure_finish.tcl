@@ -47,6 +47,75 @@ if {[file exists $results_dir/closure_held.txt]} {
 }
 
 # ==============================================================================
+# Wire ends for the GDS
+# ==============================================================================
+
+# The router sometimes ends a path with a short stub of extension 0 that
+# turns back inside the previous segment's end extension. The database
+# reads the two segments as drawn, but the GDS writer draws the path with
+# the stub's extension at its end and loses up to 9 nm of the segment (run
+# closure3: 11 such wire ends missing from the GDS in the sign-off's lvs
+# check). Each such segment is drawn again as a path of its own with its
+# full extension, which adds no new shape to the database.
+set tech   [$block getTech]
+set path   [odb::new_dbWirePath]
+set pshape [odb::new_dbWirePathShape]
+set redrawn {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set itr [odb::new_dbWirePathItr]
+  odb::dbWirePathItr_begin $itr $wire
+  while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+    set previous ""
+    while {[odb::dbWirePathItr_getNextShape $itr $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[$shape isVia]} {
+        set previous ""
+        continue
+      }
+      set box [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$previous ne "" && [lindex $previous 0] eq [lindex $box 0]} {
+        lassign $previous layer px0 py0 px1 py1
+        lassign $box layer x0 y0 x1 y1
+        if {$x0 >= $px0 && $x1 <= $px1 && $y0 >= $py0 && $y1 <= $py1} {
+          lappend redrawn [list $net $previous]
+        }
+      }
+      set previous $box
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+}
+odb::delete_dbWirePath $path
+odb::delete_dbWirePathShape $pshape
+
+set encoder [odb::dbWireEncoder]
+foreach item $redrawn {
+  lassign $item net box
+  lassign $box layer x0 y0 x1 y1
+  $encoder append [$net getWire]
+  $encoder newPath [$tech findLayer $layer] ROUTED
+  if {$x1 - $x0 > $y1 - $y0} {
+    set half [expr {($y1 - $y0) / 2}]
+    set y [expr {$y0 + $half}]
+    $encoder addPoint [expr {$x0 + $half}] $y $half
+    $encoder addPoint [expr {$x1 - $half}] $y $half
+  } elseif {$y1 - $y0 > $x1 - $x0} {
+    set half [expr {($x1 - $x0) / 2}]
+    set x [expr {$x0 + $half}]
+    $encoder addPoint $x [expr {$y0 + $half}] $half
+    $encoder addPoint $x [expr {$y1 - $half}] $half
+  } else {
+    error "closure: square wire segment on [$net getName] cannot be drawn again"
+  }
+  $encoder end
+}
+puts "closure: [llength $redrawn] wire segments drawn again for the GDS"
+
+# ==============================================================================
 # Routing checks
 # ==============================================================================
 
