@@ -525,38 +525,44 @@ CLOSURE_RESULTS     := $(WORK_HOME)/results/asap7/ucm_slice/$(CLOSURE_VARIANT)
 CLOSURE_LOGS        := $(WORK_HOME)/logs/asap7/ucm_slice/$(CLOSURE_VARIANT)
 CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 
-# The base revision closes in three rounds. The first splits the slow clock
+# The base revision closes in four rounds. The first splits the slow clock
 # nets, moves late port registers and repairs, with the new clock nets
 # estimated from placement (variant closure_tree). The second repairs the
 # first's routed result with every clock net extracted, moves a port
 # register that the routed tree left late, and keeps 5 ps of setup margin
-# (closure_ports). The third changes no clock net, and times the nets it
-# changes with wire estimates scaled by 1.25, between the 75th and 90th
-# percentiles of routed to estimated wire capacitance (closure). Each round
-# lost setup and hold from its estimate to its routed result: run closure2
-# 23.7 ps of setup and 14.5 ps of hold at FF on the split clock nets, run
-# closure3 21.8 ps of setup on long repaired nets and 11.2 ps of hold on
-# the moved port register's clock net.
+# (closure_ports). The third and fourth change no clock net, and time the
+# nets they change with wire estimates scaled by 1.25, between the 75th and
+# 90th percentiles of routed to estimated wire capacitance (closure_wires,
+# then closure). Each round lost setup and hold from its estimate to its
+# routed result: run closure2 23.7 ps of setup and 14.5 ps of hold at FF on
+# the split clock nets, run closure3 21.8 ps of setup on long repaired nets
+# and 11.2 ps of hold on the moved port register's clock net, and run
+# closure4 7.5 ps of setup, which the fourth round's 10 ps margin covers.
 CLOSURE_ROUND_PORTS = CLOSURE_VARIANT=closure_ports \
                       CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_tree/6_1_fill.odb \
                       CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5
-CLOSURE_ROUND_FINAL = CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_ports/6_1_fill.odb \
-                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=5 CLOSURE_WIRE_SCALE=1.25
+CLOSURE_ROUND_WIRES = CLOSURE_VARIANT=closure_wires \
+                      CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_ports/6_1_fill.odb \
+                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
+CLOSURE_ROUND_FINAL = CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_wires/6_1_fill.odb \
+                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
 
 closure:
 	$(MAKE) closure-stage CLOSURE_VARIANT=closure_tree
 	$(MAKE) closure-stage $(CLOSURE_ROUND_PORTS)
+	$(MAKE) closure-stage $(CLOSURE_ROUND_WIRES)
 	$(MAKE) closure-stage $(CLOSURE_ROUND_FINAL)
 	$(MAKE) closure-finish
 
 # The ECO revision starts from the closed base revision and keeps 2 ps of
 # hold slack over its 10 ps uncertainty. repair_design reads the design-wide
 # 120 ps and not the 90 ps on data paths, so its margin counts from 120 ps:
-# 33% aims at 80 ps.
+# 33% aims at 80 ps. Setup margin and wire estimates are the base's last
+# round's.
 ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure/6_final.odb \
                CLOSURE_SDC=$(CURDIR)/flow/ucm_slice_eco.sdc \
                CLOSURE_SLEW_MARGIN=33 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 \
-               CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=5 CLOSURE_WIRE_SCALE=1.25
+               CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
 
 closure-eco:
 	$(MAKE) closure-stage $(ECO_SETTINGS)

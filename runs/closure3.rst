@@ -72,3 +72,82 @@ again. The third try gives those the same guides, and the repair session
 now stops before writing if any net left to route has no guides. That
 check has not been seen to fail on a bad input; the probe's count of the
 same condition has.
+
+4. Routed result
+================
+
+The third try routed 312 touched nets and 357 nets over changed cells to
+0 violations in 11.8 min on 14 threads (repair session 8.0 min, result
+session 3.7 min). Its own extraction reads:
+
+.. code-block:: text
+
+   closure: after  setup WNS   -16.5 ps, TNS    -124.1 ps, 17 endpoints at SS
+   closure: after  hold WNS    10.4 ps at SS,    -6.1 ps at FF, 1 endpoints
+   closure: after  0 slew misses, 18 data nets over 90 ps at SS
+   closure: after  hold endpoints at FF, 3 under 5 ps, 185 under 10 ps
+   closure: after  ECO candidates 21 (data nets over 90 ps and hold under 5 ps)
+
+The table below compares the estimate after repair with the routed result.
+
+============================ ============== ==============
+Figure                       Estimate       Routed
+============================ ============== ==============
+Setup WNS at SS              +5.3 ps        -16.5 ps
+Setup endpoints missing      0              17
+Hold WNS at FF               +5.1 ps        -6.1 ps
+Data nets over 90 ps at SS   1              18
+============================ ============== ==============
+
+The worst setup path runs from ``u_end.end_context[1]`` to
+``end_pointer[13]``. It was at -4.0 ps in run closure2's routed result,
+and the repair inserted two buffers on it (``wire64359`` and
+``wire64373``). ``wire64359`` drives a 59 um net to ``place44875``,
+estimated at 11.5 fF and 37.1 ps to the next output, but routed at
+18.3 fF and 61.6 ps. A probe over 1,031 routed nets longer than 20 um
+(one in ten of the design's) found their extracted wire capacitance 1.12
+times the placement estimate at the median, 1.23 times at the 75th
+percentile and 1.36 times at the 90th. The estimate that repair uses is
+therefore optimistic for most long nets in the band, and the routed
+result loses what the repair gained on them.
+
+The hold miss is ``g_pipe[4].u_pipe.read_index[1]`` to ``step_index[1]``
+at FF, with the capture clock 60 ps after the launch clock. Its clock net
+is the one to which ``step_valid`` moved, which the repair timed from a
+placement estimate.
+
+5. Sign-off
+===========
+
+The flow's final report and GDS ran on the result (``make closure-finish``,
+10 min), and ``signoff run`` with ``--record`` read it (44 min on eight
+jobs). Slack agrees with the stage's own extraction to 0.1 ps. Electrical
+and clocks pass; each failed only because its pending row was still
+there, and both rows are removed. LVS failed on the GDS:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.016538 ns (at least 0), u_walk_core.u_end.end_context[1]$_DFFE_PP_/QN to u_walk_core.u_end.end_pointer[13]$_SDFFCE_PN0P_/D; 17 of 25881 endpoints miss
+           fail hold/func/FF: -0.006053 ns (at least 0), u_walk_core.g_pipe[4].u_pipe.read_index[1]$_DFF_P_/QN to u_walk_core.g_pipe[4].u_pipe.step_index[1]$_DFF_P_/D; 1 of 25879 endpoints miss
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 52.803 um, ...
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row ucm_slice:electrical: remove the row
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row ucm_slice:clocks: remove the row
+
+Each missing shape is the end of an M2 segment. The router ended the path
+with a stub of extension 0 that turns back inside that segment's end
+extension (``( 70680 * ) ( 70677 * 0 )`` in the DEF of net ``_007841_``),
+and the GDS writer draws the path with the stub's extension at its end,
+which loses up to 9 nm of the segment. Run full2's routing had no such
+case. The result session now draws each such segment again as a path of
+its own (21 in this database, among them the 11 that the check named).
+
+6. What follows
+===============
+
+A third round (run closure4) changes no clock net and times the nets that
+it changes with wire resistance and capacitance scaled by 1.25, between
+the 75th and 90th percentiles above, still with 5 ps of setup margin.

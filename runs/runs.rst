@@ -20,7 +20,10 @@ area; cts6 is its adopted p99 variant and cts7 its cts7a variant.
 closure1 row and the first closure2 row are the closure stage's own
 estimates after repair, before the changed nets were routed; the second
 closure2 row is the stage's own extraction of its routed result, hold at FF
-(no mode set, DRC the router's count).
+(no mode set, DRC the router's count). The closure3 to closure5 rows are
+the same kinds of figure for the later closure rounds; a sign-off row gives
+the sign-off's setup at SS and hold at FF in func mode, with the router's
+DRC count.
 
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 Run      Stage      Mode   WNS (ps) TNS (ps) Hold   Overflow  DRC  Area (um2)
@@ -52,6 +55,14 @@ closure1 repair,    none   +0.0     0.0      +5.0   none      none not read
 closure2 repair,    none   +0.3     0.0      +5.1   none      none not read
          not routed
 closure2 routed,    none   -23.4    -440.3   -9.4   none      0    not read
+         extracted
+closure3 repair,    none   +5.3     0.0      +5.1   none      none not read
+         not routed
+closure3 routed,    func   -16.5    -124.1   -6.1   none      0    not read
+         sign-off
+closure4 repair,    none   +5.4     0.0      +5.2   none      none not read
+         not routed
+closure4 routed,    none   -2.1     -2.5     +5.2   none      0    not read
          extracted
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
@@ -94,3 +105,8 @@ Each decisive run has a record in this folder.
 - ``closure2.rst``: the base revision's closure stage on full2's routed
   database, with the clock edits, held wires for detailed routing in four
   attempts, the routed result and its sign-off.
+- ``closure3.rst``: the base revision's second closure round, the nets left
+  without guides, the estimate against the routed wires, and its sign-off
+  with the GDS's lost wire ends.
+- ``closure4.rst``: the third and fourth rounds, with wire estimates scaled
+  from run closure3's measurement.
