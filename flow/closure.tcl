@@ -53,6 +53,26 @@ puts "closure: $base_cells standard cells in the base database"
 # Extraction
 # ==============================================================================
 
+# Extraction drops the router's patches (min-area rectangles) from every
+# wire, and a database written after it failed the sign-off's routing check
+# (run closure3: 29,771 M2 min-area misses, no patch left). Each routed
+# net's own wire is therefore detached and kept, and the session extracts a
+# copy. Kept wires go back to their nets, or are held or destroyed with
+# them, before the database is written.
+set kept [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set copy [odb::dbWire_create $block 0]
+  $copy append $wire
+  $wire detach
+  $copy attach $net
+  dict set kept [$net getName] $wire
+}
+puts "closure: [dict size $kept] routed nets keep their own wires through extraction"
+
 # Nets that repair changes are estimated from placement, every other net
 # keeps its extracted parasitics
 estimate_parasitics -placement
@@ -506,6 +526,10 @@ dict for {name net} $touched {
     }
     odb::dbWire_destroy $wire
   }
+  if {[dict exists $kept $name]} {
+    odb::dbWire_destroy [dict get $kept $name]
+    dict unset kept $name
+  }
 }
 puts "closure: [dict size $touched] nets to route again, $guided of them with guides from their old wires"
 
@@ -611,6 +635,10 @@ proc hold_wires {block touched changed} {
         incr guided
       }
       odb::dbWire_destroy $wire
+      if {[dict exists $::kept [$net getName]]} {
+        odb::dbWire_destroy [dict get $::kept [$net getName]]
+        dict unset ::kept [$net getName]
+      }
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -624,7 +652,13 @@ proc hold_wires {block touched changed} {
       }
     }
     incr shapes [llength $items]
-    $wire detach
+    if {[dict exists $::kept [$net getName]]} {
+      odb::dbWire_destroy $wire
+      set wire [dict get $::kept [$net getName]]
+      dict unset ::kept [$net getName]
+    } else {
+      $wire detach
+    }
     $net clearGuides
     $net setSpecial
     lappend held [list $net $wire $swire]
@@ -646,6 +680,15 @@ if {$hold_wires} {
   close $listing
 } else {
   file delete -force $results_dir/closure_held.txt
+}
+
+# Every other routed net gets its own wire back
+dict for {name wire} $kept {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
 }
 
 # Every net left to route needs guides

@@ -141,6 +141,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Written ahead of extraction, which drops the router's patches
+write_db $results_dir/6_1_fill.odb
+
 estimate_parasitics -placement
 extract_corners $results_dir/closure.spef
 set ::clock_tree_built 1
@@ -149,7 +152,6 @@ report_figures after
 report_checks -path_delay max -scenes slow -fields {slew cap} -digits 1 > $reports_dir/closure_after_setup.rpt
 report_checks -path_delay min -scenes fast -fields {slew cap} -digits 1 > $reports_dir/closure_after_hold.rpt
 
-write_db  $results_dir/6_1_fill.odb
 write_sdc -no_timestamp $results_dir/6_1_fill.sdc
 file copy -force $results_dir/6_1_fill.sdc $results_dir/6_final.sdc
 
