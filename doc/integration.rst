@@ -423,42 +423,43 @@ the variant ``eco`` with the ECO SDC.
    make views REVISION=eco
    make check-views REVISION=eco
 
+No view of either revision has been written or checked yet, since neither
+has a final database with the router's patches (section 7.3). The views
+and figures of section 6 are those of run full1.
+
 7.3 Known misses
 ----------------
 
 Neither revision is signed off. The misses known at hand-off are listed
 below with the run that measured them. The base revision's figures are
-from run full2, the routed flow before the closure stage.
+from run closure3, the second round of its closure stage, which went
+through the full sign-off.
 
 =============================== ============================================ ================
 Miss                            Figure                                       Run
 =============================== ============================================ ================
-setup at SS (func)              -39.3 ps at 42 endpoints, TNS -678.7 ps      full2
-hold                            -0.2 ps at TT (1 endpoint), -7.5 ps at FF    full2
-                                (3 endpoints)
-max transition                  29 pins over 120 ps at SS, worst 146.9 ps,   full2
-                                on clock nets below the widest gates
-port register skew at SS        59.5 ps after the mean against 53.3 ps       full2
-                                (``u_result_unit.beat_truncated``)
-clock skew at SS                93.2 ps against 40 ps                        full2
-clock insertion at SS           latest 424.8 ps, mean 363.0 ps, against      full2
+setup at SS (func)              -16.5 ps at 17 endpoints, TNS -124.1 ps;     closure3,
+                                -2.1 ps at 2 endpoints after the third       closure4
+                                round, in the stage's own extraction
+hold at FF                      -6.1 ps at 1 endpoint; +5.2 ps after the     closure3,
+                                third round                                  closure4
+router patches                  lost to extraction in every closure round:   closure3
+                                29,771 M2 min-area and 45,603 V1 enclosure
+                                misses in the sign-off's routing and drc
+                                checks; fixed in the stage scripts, the
+                                rounds run again
+GDS wire ends                   11 M2 segment ends missing from the GDS      closure3
+                                (lvs and drc); fixed in the result session
+clock skew at SS                101.9 ps against 40 ps                       closure3
+clock insertion at SS           latest 431.6 ps, mean 370.1 ps, against      closure3
                                 about 300 ps
 skew between the clock ports    ``lite_clk`` -36.4 to +4.7 ps from ``clk``,  full1, views
                                 against 20 ps both ways (section 6.5)
-routed result of the closure    base: routed with 0 violations, but setup    closure2
-stage                           -23.4 ps at SS and hold -9.4 ps at FF in
-                                the stage's extraction, not signed off;
-                                ECO: not run from a closed base
-clock-tree pins over 90 ps in   83 at SS, worst 180.0 ps, on full1 with the  closure1
-the ECO revision                ECO SDC (86 at the stage's estimate)
+ECO revision                    repaired at the stage's estimate only, not   eco1
+                                routed or signed off
 =============================== ============================================ ================
 
-Clock-pin slew at TT and the ECO candidate count of design review R9 (724
-against 1,000) pass on run full2. The closure stage's estimate on full2
-repairs setup and hold with 585 standard cells changed (0.69%) and leaves
-seven clock-tree pins over 120 ps, but its routing has not run.
-
-At the stage's estimate on run full1, the ECO revision changed 3,038
-cells (3.34%) for +0.0 ps of setup slack and +2.0 ps of hold slack at FF,
-within its 4% (run closure1). That estimate started from run full1 and not
-from a closed base revision, so it counts the base revision's repairs too.
+Clock-pin slew, port-register skew (at most 32.4 ps from the ``clk`` mean
+against 53.3 ps) and max transition pass in run closure3's sign-off, and
+no clock net of the tree that the ECO revision keeps is over 90 ps at SS.
+The ECO candidate count of design review R9 is 214 against 1,000.

@@ -119,11 +119,13 @@ placement estimate.
 5. Sign-off
 ===========
 
-The flow's final report and GDS ran on the result (``make closure-finish``,
-10 min), and ``signoff run`` with ``--record`` read it (44 min on eight
-jobs). Slack agrees with the stage's own extraction to 0.1 ps. Electrical
-and clocks pass; each failed only because its pending row was still
-there, and both rows are removed. LVS failed on the GDS:
+The flow's final report and GDS ran on the result (``make closure-finish``),
+and ``signoff run`` with ``--record`` read it (about 55 min on eight jobs,
+beside the next round's repair). Its verdict was SIGNOFF FAIL: 22
+checks passed, and routing, drc, lvs, clocks and electrical failed, with
+slack open. Slack agrees with the stage's own extraction to 0.1 ps.
+Electrical and clocks failed only because their pending rows were still
+there; both rows are removed.
 
 .. code-block:: text
 
@@ -132,18 +134,37 @@ there, and both rows are removed. LVS failed on the GDS:
            fail hold/func/FF: -0.006053 ns (at least 0), u_walk_core.g_pipe[4].u_pipe.read_index[1]$_DFF_P_/QN to u_walk_core.g_pipe[4].u_pipe.step_index[1]$_DFF_P_/D; 1 of 25879 endpoints miss
    FAIL  lvs          6 of 7 items passed
            fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 52.803 um, ...
-   FAIL  electrical   13 of 14 items passed
-           fail pending/*: nothing fails under the pending row ucm_slice:electrical: remove the row
-   FAIL  clocks       16 of 17 items passed
-           fail pending/*: nothing fails under the pending row ucm_slice:clocks: remove the row
+   FAIL  routing      5 of 18 items passed
+           fail rules/Min_Area/M2: 29771 in .../routing/violations.txt
+           fail rules/Corner_Spacing/M3: 6096 in .../routing/violations.txt
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  drc          2 of 8 items passed
+           fail rule/V1.M2.EN.2: 45603 of 'enclosure of V1 by M2 on one side : 5nm'
+           fail rule/M3.S.6: 3458 of 'Min. corner-to-corner spacing between two M3 : 20nm'
 
-Each missing shape is the end of an M2 segment. The router ended the path
-with a stub of extension 0 that turns back inside that segment's end
+The routing and drc failures have one cause. Extraction removes the
+router's patches (its min-area and via end-cap rectangles) from every wire
+it reads, and every session of the stage extracted before it wrote its
+database. A probe counted 154,407 patches on 58,209 wires in run full2's
+final database, 12,173 on 2,482 wires in the first round's routed
+database (the rerouted nets only, written before any extraction), and none
+after ``extract_parasitics`` on either. From commit 1134850 on, the repair
+session detaches each routed net's wire and extracts a copy, and gives the
+kept wires back (or holds or destroys them with their nets) before it
+writes; the result session writes its database before it extracts. Every
+closure round therefore runs again from run full2.
+
+Each missing GDS shape is the end of an M2 segment. The router ended the
+path with a stub of extension 0 that turns back inside that segment's end
 extension (``( 70680 * ) ( 70677 * 0 )`` in the DEF of net ``_007841_``),
 and the GDS writer draws the path with the stub's extension at its end,
 which loses up to 9 nm of the segment. Run full2's routing had no such
 case. The result session now draws each such segment again as a path of
 its own (21 in this database, among them the 11 that the check named).
+
+The workload ran on the final netlist at 5.026 node steps per cycle, as
+on the RTL, and mutants, equivalence, coverage, IR drop, power and the
+remaining checks passed.
 
 6. What follows
 ===============

@@ -38,3 +38,18 @@ With no clock net changed, hold came out as estimated. Setup lost up to
 ``u_allocator.grant[36]`` to ``u_refill.refill_slot[2]``. This result was
 not signed off; run closure5 repairs it again with 10 ps of setup margin,
 which covers the 7.5 ps lost here.
+
+Like every closure result before commit 1134850, this database has no
+router patch left (run closure3, section 5), so it would fail the
+sign-off's routing and drc checks.
+
+3. Run closure5
+===============
+
+The first try of the fourth round repaired run closure4's result with
+10 ps of margin and stopped before routing, because the stage script was
+edited while it ran (the flow reads a script as it goes). Its repair
+changed 57 cells for +10.1 ps of setup at SS and +5.2 ps of hold at FF, at
+the scaled estimate, with no data net over 90 ps. The fourth round then
+ran again from run full2 with the other three, in one ``make closure``
+with the patches kept (section 4).

@@ -20,130 +20,107 @@ feedthrough bands hold no shape of the slice.
 ## Targets and measured results
 
 The table below gives each target of the specification against its measured
-figure and the run that gave it. Layout and timing figures are from run
-full2 (`runs/full2.rst`) unless the row names run full1: full1's placement
-with the scan port buffers of commit c54e1aa, the clock tree of commit
-8bbd6d5, global routing with the layer adjustments of commit a991e75, and
-detailed routing, fill and GDS with the committed stage scripts, signed off
-by `signoff run` with the configuration of commit 4976d2c, its files
-pointed at full2's database. Function figures are from the same sign-off run.
-Figures marked closure2 are the closure stage's own extraction of its
-routed result on full2 (`runs/closure2.rst`), with the stage scripts of
-commit 9ce349c (8 threads, 14 for the routing session); they have not been
-signed off.
+figure for the base revision and the ECO revision, and the run that gave
+it. The base revision's layout and timing figures are from run closure3,
+the second round of the base revision's closure stage on run full2, signed
+off by `signoff run` with `--record` (`runs/closure3.rst`; stage scripts of
+commit 520cf03 with the guides for touched nets of commit dca2f6a). Figures
+marked closure4 are the stage's own extraction of the third round's routed
+result (`runs/closure4.rst`, scripts of commit dca2f6a), which agreed with
+the sign-off to 0.1 ps on closure3 and has not been signed off. Rows that
+name run full2 are from the flow's own routed database before the closure
+stage (`runs/full2.rst`). The ECO revision has not been routed or signed
+off: its figures are the stage's estimate after repair on run closure4's
+result (run eco1).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on full2's final netlist from four starts | bench `workload`, signoff gatesim |
-| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | bench `longpath` |
-| Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request (hits and misses) | bench `workload` |
-| Loop latency | at most 6 cycles per step | 6.000 cycles per step | bench `latency` |
-| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,219 standard cells routed (full1: 90,832; taps and fill left out) | place2, full2 |
-| Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | synth_pipes |
-| Core clock 937.5 MHz, func at SS | WNS 0 | -39.3 ps, TNS -678.7 ps, 42 endpoints (full2 sign-off); after the closure stage, routed: -23.4 ps, TNS -440.3 ps, 40 endpoints in the stage's own extraction, not yet signed off | full2, signoff slack; closure2 |
-| Hold at every corner | met, 5 ps uncertainty | -0.2 ps at TT (one `clk` to `lite_clk` path), -7.5 ps at FF (3 key-store write-data endpoints) (full2 sign-off); after the closure stage, routed: -9.4 ps at FF, 5 endpoints, in its own extraction | full2, signoff slack; closure2 |
-| Max transition | 120 ps (90 ps in the ECO revision) | 29 pins over at SS, worst 146.9 ps, on the clock nets of the widest clock gate's leaves (full2 sign-off); none over 120 ps after the closure stage's clock splits and routing, in its own extraction (49 data nets over 90 ps) | full2, signoff electrical; closure2 |
-| Clock slew and port skew | signoff's clock limits | clock slew passes at TT in both modes (full1: 50 pins over 60 ps); one port register, `u_result_unit.beat_truncated`, 59.5 ps after the mean at SS against 53.3 ps (full2 sign-off); the closure stage moved it one buffer earlier, 47.7 ps at most at its estimate, not signed off | full2, signoff clocks; closure2 |
-| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | full2, signoff |
-| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | full2, `make check-floorplan-final` |
-| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | full2, `scripts/check_layout.py` |
-| SLVT cells | under 28% | 7.67% | full2, `scripts/check_layout.py` |
-| Hold buffers | under 10% of cell area | 1.97% (3,091 buffers; full1: 5.27%) | full2, `scripts/check_layout.py` |
-| Clock skew and insertion at SS | under 40 ps, about 300 ps | 93.2 ps, latest 424.8 ps, mean 363.0 ps (full1: 149.6 and 500.3 ps); after the closure stage's clock splits, routed: 106.3 ps, latest 435.2 ps, and one port register (`g_pipe[4].u_pipe.step_valid`) 65.9 ps from the mean | full2, closure2, `scripts/clock_targets.tcl` |
-| ECO candidates (review R9) | under 1,000 nets over 90 ps and hold endpoints under 10 ps | 323 data nets and 4 clock nets over 90 ps, 401 hold endpoints under 10 ps at FF (69 under 5 ps), 724 in all (full1: 2,502); after the closure stage, routed: 49 data nets and no clock net over 90 ps, 32 hold endpoints under 5 ps, 286 in all | full2, closure2, `scripts/eco_candidates.tcl` |
-| Routing and DRC | no overflow, no DRC | no global-route overflow; detailed routing ended with 0 violations and no antenna violation; signoff drc 0 in 166 of 828 windows, routing passes | full2, signoff drc |
-| Power | reported | 79.4 mW at TT on the workload (full1: 84.2 mW) | full2, signoff power |
-| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | full2, signoff ir |
-| LVS | clean | passes (metal traced to the cells' pins; the kit has no device deck) | full2, signoff lvs |
-| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass (10 of 36,823 points by 20,000 random cycles) | full2, signoff |
-| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`, stitched again by clock leaf after the tree; shift simulation passes on the final netlist | full2, `make scan-shift-final` |
-| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 (85.0%) | full2, signoff mutants |
-| Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles | full2, `make four-state-netlist` |
-| ECO revision | 10 ps hold, 90 ps transition, 4% of instances | written, not run from a closed base: the closure stage's ECO variant (`make closure-eco`), its SDC (`flow/ucm_slice_eco.sdc`) and its sign-off configuration (`signoff/ucm_slice_eco.toml`, with the frozen base and the 4% goal). At the stage's estimate from full2's routed database, 2,114 cells (2.51%) change for +0.2 ps setup and +2.0 ps hold at FF. No ECO database exists, so its sign-off and own checks have not run | closure1, full2 |
+| Target | Specification | Base revision | ECO revision | Run |
+|---|---|---|---|---|
+| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | not run | bench `workload`, closure3 signoff gatesim |
+| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | not run | bench `longpath`, closure3 |
+| Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request | not run | bench `workload` |
+| Loop latency | at most 6 cycles per step | 6.000 cycles per step | same RTL | bench `latency` |
+| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,918 standard cells routed (closure4: 84,962; taps and fill left out) | 1,671 cells inserted at the estimate | place2, closure3, closure4 |
+| Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | same RTL | synth_pipes |
+| Core clock 937.5 MHz at SS | WNS 0 in both modes | func -16.5 ps, TNS -124.1 ps, 17 endpoints (sign-off); closure4: -2.1 ps at 2 endpoints; shift met | +10.1 ps at the estimate, not routed | closure3 signoff slack, closure4 |
+| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | -6.1 ps at FF at 1 endpoint (sign-off); closure4: +5.2 ps at FF | +2.0 ps at FF with 10 ps of uncertainty, at the estimate | closure3 signoff slack, closure4 |
+| Max transition | 120 ps (90 ps on data nets in the ECO revision) | passes, no pin over 120 ps at any corner | no data net over 90 ps at SS, at the estimate | closure3 signoff electrical |
+| Clock slew and port skew | signoff's clock limits | pass; port registers at most 32.4 ps from the `clk` mean (53.3 ps allowed) | frozen tree | closure3 signoff clocks, `scripts/clock_targets.tcl` |
+| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same SDC budgets | closure3 signoff |
+| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | full2, `make check-floorplan-final` |
+| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | frozen | full2, `scripts/check_layout.py` |
+| SLVT cells | under 28% | 7.67% | not measured | full2, `scripts/check_layout.py` |
+| Hold buffers | under 10% of cell area | 1.97% | not measured | full2, `scripts/check_layout.py` |
+| Clock skew and insertion at SS | under 40 ps, about 300 ps | 101.9 ps, latest 431.6 ps, mean 370.1 ps | frozen tree | closure3, `scripts/clock_targets.tcl` |
+| ECO candidates (review R9) | under 1,000 | 18 data nets over 90 ps, no clock net, 3 hold endpoints under 5 ps and 196 under 10 ps at FF, 214 in all | | closure3, `scripts/eco_candidates.tcl` |
+| ECO changes | at most 4% of standard cells | | 1,817 cells (2.14% of 84,962): 1,671 inserted, 146 resized, 39 moved, none removed, at the estimate | eco1 |
+| Routing and DRC | no overflow, no DRC | the router's own count is 0, but the sign-off's routing and drc checks fail: every router patch was lost to extraction (29,771 M2 min-area misses, 45,603 V1 enclosure misses), and 11 wire ends were missing from the GDS; both are fixed in the stage scripts and the rounds run again | not run | closure3 signoff routing, drc, lvs |
+| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | not run | closure3 signoff power |
+| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | grid frozen | closure3 signoff ir |
+| LVS | clean | fails only on the 11 GDS wire ends above (metal traced to the cells' pins; the kit has no device deck) | not run | closure3 signoff lvs |
+| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | not run | closure3 signoff |
+| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; shift simulation passes on full2's final netlist | not run | full2, `make scan-shift-final` |
+| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | same RTL | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85.0%) | same RTL | closure3 signoff mutants |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and full2's final netlist, 3,102 cycles | not run | full2, `make four-state-netlist` |
 
 ## Status
 
-The slice is not signed off. Run full2 went from the clock tree to GDS with
-the tree built from the clock-gate population (the scan chains stitched
-again by clock leaf after it) and with less global-route capacity on M2
-and M3. Detailed routing took 1 h 22 min on 14 threads with no violation,
-against full1's 3 h 17 min, and the flow's stages from the tree to GDS took
-2 h 30 min against full1's 5 h 22 min.
+Neither revision is signed off, and release 1.0 is not declared.
 
-The full sign-off of full2 (`signoff run`, both modes, every corner, with
-`--record`; its figures are in `runs/signoff.csv`) gave SIGNOFF FAIL. 25
-checks passed. Slack, clocks and electrical are open, as rows of
-`signoff/pending`: setup at SS (-39.3 ps), hold (-0.2 ps at TT, -7.5 ps at
-FF), slew (29 pins at SS, on clock nets under the widest clock gate) and
-the skew of one port register at SS (59.5 ps against 53.3 ps). The record
-check failed only because the pending list still held a row for it, which
-is now removed.
+The base revision's closure stage now runs in four rounds on the flow's
+routed database (`make closure`). The first splits clock nets whose far
+loads pass 85 ps at SS and moves a late port register; the second repairs
+with every clock net extracted and moves the port register that the
+routed tree left late; the third and fourth change no clock net and time
+the nets they change with wire estimates scaled by 1.25, with 5 and then
+10 ps of setup margin. Each round routes only the nets it touched and the
+nets over its changed cells, while every other routed net is held as fixed
+special wires (11 to 25 minutes of routing on 14 threads).
 
-Run closure2 took the base revision's closure stage through detailed
-routing for the first time, on full2's routed database (`runs/closure2.rst`).
-The stage first splits clock nets whose far loads pass 85 ps at SS (eight
-`BUFx16f`) and moves the late port register one buffer earlier, then
-repairs (753 cells changed, 0.89%), and routes only the 1,500 touched nets
-and 1,529 nets over changed cells while every other routed net is held as
-fixed special wires. Routing reached 0 violations in 25 minutes on 14
-threads at 25.9 GB, against over an hour and about 40 GB that never
-finished (run closure1). The router had crashed twice while writing its
-result; clearing each pin's preferred access points before routing cured
-it. The stage's own extraction of the routed result reads no pin over
-120 ps, but setup -23.4 ps at SS and hold -9.4 ps at FF, in the two pipes
-whose clock nets were split and repaired on placement estimates. The
-result has not been through the final report, GDS and sign-off; the next
-step is a second closure round on it without clock edits.
+Run closure3, the second round, was signed off: SIGNOFF FAIL with 22
+checks passed. Electrical and clocks pass, and the workload ran on the
+final netlist at 5.026 node steps per cycle. Setup missed by 16.5 ps and
+hold by 6.1 ps at FF, lost between the repair's placement estimates and
+the routed wires; the third round (run closure4) reads -2.1 ps and +5.2 ps
+in the stage's own extraction. Routing, drc and lvs failed because every
+session of the stage extracted parasitics before writing its database,
+which drops the router's patches, and because the GDS writer drew 11 wire
+ends short. Both causes are fixed in the stage scripts (commits dca2f6a
+and 1134850), and the four rounds are running again from run full2 in one
+`make closure`; that run had not finished when this README was written.
 
-The CI trial of commit 931f90d on a clean clone with an empty HOME passed
-in 30 minutes at a lower priority beside a detailed routing run; that of
-fef10f4 passed in 25 minutes, and those of 4af5567, ad9c265 and 03efafe
-took 28, 38 and 51 minutes, against the aim of 20 minutes
-(`runs/ci_time.rst`). Later commits change only the closure stage, which CI
-does not run, and documents.
-
-RTL freeze: the RTL is frozen at the `rtl/` folder of commit 65ce84e, with a
-die of 357.210 x 224.640 um (80,243.6 um2) and a core of 352.890 x 220.320 um
-(77,748.7 um2), as the specification's section 7.1 records. Later RTL
-changes need a reason from a report, a review or a failing test.
+The ECO revision's stage ran its repair on run closure4's result (run
+eco1) but did not route; no ECO database, view or sign-off exists.
 
 - Closed: the specification, interface specification and design review
-  table; the full RTL; the reference model and eleven generated cases; the
-  testbench (twelve runs) with coverage and mutants in CI; the four-state
-  simulation on the RTL and the final netlist; constraints for both modes;
-  the flow from synthesis to GDS with the designed floorplan, pins, M7
-  bands, grid, scan swap, scan chains with a buffer beside each scan port
-  and stitched again by clock leaf after the tree, the clock tree built
-  from the clock-gate population with its own SRAM clock branches and
-  branch padding; global routing with no overflow and detailed routing in
-  1 h 22 min with no violation; the chain checks and the scan shift
-  simulation on the placed, tree-stage and final netlists; the
+  table; the full RTL; the reference model and generated cases; the
+  testbench with coverage and mutants in CI; the four-state simulation;
+  constraints for both modes; the flow from synthesis to GDS with the
+  designed floorplan, pins, M7 bands, grid, scan and clock tree; the
+  closure stage's repair, held-wire routing and result sessions; electrical
+  and clock checks of the base revision in the sign-off; the
   sustained-workload rate on the final netlist; the ECO candidate count of
-  review R9 (724 against 1,000); the hand-off views target and its checks
-  (`make views`, `make check-views`, tried on full1); the project's own
-  checks of the routed targets, each seen to fail on a broken input.
-- Open, in `signoff/pending`: setup at SS (-39.3 ps in full2's sign-off,
-  -23.4 ps after the closure stage's routing) and hold (-7.5 ps at FF,
-  -9.4 ps after it); 29 clock-net pins over the slew limit under the widest
-  clock gates in full2's sign-off (none in the closure stage's routed
-  result, not yet signed off); one port register's skew
-  (`u_result_unit.beat_truncated`, 59.5 ps after the mean at SS in the
-  sign-off, moved earlier by the closure stage); clock skew (93.2 ps) and insertion delay (424.8 ps) against the
-  plan's budget; the clock-port skew that full1's views allow; the ECO
-  revision, whose stage, SDC and configuration exist but which has not run
-  from a closed base, and whose 90 ps limit also binds the frozen clock tree (83 pins
-  over it on full1).
-- Weaknesses found and not yet acted on: the closure stage repairs timing
-  on placement estimates of the clock nets it has just split, and routing
-  then misses by up to 23.4 ps (run closure2); a CI trial takes 25 to 38 minutes, not 20; `make signoff`
-  with both revisions has not been timed; from the stage times measured
-  (about 3 h 10 min to GDS, a closure stage of about 45 min on 14 routing
-  threads and 15 min of final report and GDS for each revision, and a
-  sign-off of 44 min for each) it would take about 6 h 30 min.
+  review R9 (214 against 1,000); the hand-off views target and its checks
+  (tried on run full1).
+- Open, in `signoff/pending`: setup and hold of the base revision (run
+  closure3's sign-off, -16.5 ps and -6.1 ps at FF), the lost router patches
+  and GDS wire ends (routing, drc and lvs), clock skew (101.9 ps) and
+  insertion (431.6 ps) against the plan's budget, the clock-port skew that
+  run full1's views allow, and the ECO revision with its views, sign-off
+  and release.
+- Weaknesses found and not yet acted on: `make signoff` with both revisions
+  has not been run or timed from a clean checkout; from the stage times
+  measured (about 3 h 10 min to GDS, about 2 h 15 min for the four closure
+  rounds, 40 minutes for the ECO, and a sign-off of about 50 minutes for
+  each revision) it would take about 7 h 30 min. A CI trial takes 25 to 38
+  minutes, not 20.
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
+
+RTL freeze: the RTL is frozen at the `rtl/` folder of commit 65ce84e, with a
+die of 357.210 x 224.640 um (80,243.6 um2) and a core of 352.890 x 220.320 um
+(77,748.7 um2), as the specification's section 7.1 records.
 
 ## Layout of the repository
 
