@@ -64,6 +64,8 @@ closure4 repair,    none   +5.4     0.0      +5.2   none      none not read
          not routed
 closure4 routed,    none   -2.1     -2.5     +5.2   none      0    not read
          extracted
+eco1     repair,    none   +10.1    0.0      +2.0   none      none not read
+         not routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -110,3 +112,5 @@ Each decisive run has a record in this folder.
   with the GDS's lost wire ends.
 - ``closure4.rst``: the third and fourth rounds, with wire estimates scaled
   from run closure3's measurement.
+- ``eco1.rst``: the ECO revision's repair on run closure4's result, up to
+  its change count (hold at FF with the ECO's 10 ps uncertainty).

@@ -7,12 +7,13 @@ the category and action of the deepest matching rule, or a continuation
 pointer into the chip's DRAM trie. It is one flat level in ASAP7 at
 937.5 MHz, with 12 SRAM macros and six walk pipes.
 
-![Routed layout of run full2](runs/full2_routed.png)
+![Routed layout of run closure3](runs/closure3_routed.png)
 
-Routed layout of run full2, drawn from its GDS by `scripts/gds_picture.py`
-with only the top cell's own shapes: M2 blue (mostly the rails of the
-standard-cell rows), M3 green, M4 orange, M5 red, M6 purple and M7 cyan.
-The white areas striped by the M4 and M6 grid are the twelve SRAM macros,
+Routed layout of run closure3, the base revision's second closure round,
+drawn from its GDS by `scripts/gds_picture.py` with only the top cell's own
+shapes: M2 blue (mostly the rails of the standard-cell rows and the band's
+short wires), M3 green, M4 orange, M5 red, M6 purple and M7 cyan. The
+white areas striped by the M4 and M6 grid are the twelve SRAM macros,
 eight node banks and key stores along the north and south edges and the
 two tables in the central band, where most signal wiring runs. The four M7
 feedthrough bands hold no shape of the slice.
@@ -172,22 +173,25 @@ stitched after the tree; `make clock-gates` reports the gates' fanout and
 spread on the placed database.
 
 The closure stage repairs slew, setup and hold on the routed database and
-routes again only the nets it touched, as a flow variant of its own beside
-the base: `make closure` for the base revision and `make closure-eco` for
-the ECO revision, with its own SDC and a 4% cap on changed cells. It runs
-in three sessions: `flow/closure.tcl` (in the base revision, clock edits on
-the routed tree first; then repair, placement of the changed cells,
-incremental global routing, and the untouched routed nets held as fixed
-special wires), `flow/closure_route.tcl` (detailed routing alone) and
+routes again only the nets it touched, as flow variants beside the base:
+`make closure` for the base revision, in four rounds (variants
+`closure_tree`, `closure_ports`, `closure_wires` and `closure`, the last
+being the base revision), and `make closure-eco` for the ECO revision, one
+round with its own SDC and a 4% cap on changed cells. Each round runs in
+three sessions: `flow/closure.tcl` (clock edits where the round allows
+them, repair, placement of the changed cells, incremental global routing,
+and the untouched routed nets held as fixed special wires),
+`flow/closure_route.tcl` (detailed routing alone) and
 `flow/closure_finish.tcl` (the held nets' own wires back, routing checks,
-fill, extraction and figures), then the flow's final report and GDS on its
-`6_1_fill.odb`. `make closure-stage CLOSURE_ROUTE=0` stops after repair and
-the change count, and `make closure-fails` shows the stage refusing a
-missing database and a broken cap. Its detailed routing ran to 0
-violations in 25 minutes on 14 threads at 25.9 GB (run closure2), after the
-routing session clears each pin's preferred access points, without which
-the router crashed while writing its result. `CLOSURE_CORES` sets its
-threads (8 by default; run closure2 routed with 14).
+fill, the database, then extraction and figures). The flow's final report
+and GDS then run on the last round's `6_1_fill.odb`. Each routed net keeps
+its own wire through the repair session's extractions, since extraction
+drops the router's patches. `make closure-stage CLOSURE_ROUTE=0` stops
+after repair and the change count, and `make closure-fails` shows the
+stage refusing a missing database and a broken cap. A round's detailed
+routing took 11 to 25 minutes on 14 threads at 16 to 26 GB (runs closure2
+to closure4). `CLOSURE_CORES` sets its threads (8 by default; the runs
+used 14).
 Detailed routing runs on 14 threads
 (`ROUTE_CORES`), the other stages on 8. The routed picture comes from `$PYTHON_EXE scripts/gds_picture.py GDS PNG`.
 `make signoff` runs the whole flow from a clean checkout to GDS, then
