@@ -119,3 +119,7 @@ edits and held wires (which CI does not run), passed in 30 min 11 s at a
 lower priority (nice 5) beside the closure stage's detailed routing on
 eight threads. Later commits change the closure stage's scripts, the
 Makefile's closure targets and documents; no trial ran on them.
+
+The trial of commit 1134850, the first with the four-round closure stage
+(which CI does not run), passed in 32 min 22 s at nice 5 beside the
+closure stage's repair and detailed routing on 14 threads.
