@@ -99,6 +99,10 @@ covers it. Testbench runs are named by their ``+test`` argument.
        3,633. Routed with the gate-population tree (run full2, flow SPEF):
        323 data nets, 4 clock nets and 401 hold endpoints (69 under 5 ps),
        724 in all, which meets 1,000; the ECO's 4% of 84,219 allows 3,368.
+       After the base revision's second closure round (run closure3, signed
+       off): 18 data nets, no clock net and 196 hold endpoints (3 under
+       5 ps), 214 in all. The ECO's repair on the third round's result
+       changed 1,817 cells, 2.14% of 84,962 (run eco1, estimate).
    * - R10
      - The macros obstruct M1 to M4, so crossbar buses on M4 cannot pass over
        them.
