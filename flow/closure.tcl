@@ -53,6 +53,43 @@ puts "closure: $base_cells standard cells in the base database"
 # Extraction
 # ==============================================================================
 
+# Patches of the base's wires by net, from its DEF. The router's patches
+# (min-area and end-cap rectangles) are not among a wire's path shapes, and
+# the decoder's rectangle is not reachable from Tcl, so a held net's
+# patches are read here. Without them the router placed new wires too close
+# to the held nets' patches (run closure6: 493 corner, end-of-line and
+# spacing misses in the sign-off's routing check).
+proc def_patches {def_file} {
+  set patches [dict create]
+  set source [open $def_file]
+  set in_nets 0
+  set net ""
+  while {[gets $source line] >= 0} {
+    if {!$in_nets} {
+      if {[string match "NETS *" $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    }
+    if {[regexp {(M\d+)(?: TAPER)? \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+           -> layer x y dx0 dy0 dx1 dy1]} {
+      dict lappend patches $net [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  close $source
+  return $patches
+}
+
+write_def $results_dir/closure_base.def
+set base_patches [def_patches $results_dir/closure_base.def]
+puts "closure: [tcl::mathop::+ 0 {*}[lmap item [dict values $base_patches] {llength $item}]] router patches on [dict size $base_patches] nets of the base"
+
 # Extraction drops the router's patches (min-area rectangles) from every
 # wire, and a database written after it failed the sign-off's routing check
 # (run closure3: 29,771 M2 min-area misses, no patch left). Each routed
@@ -640,6 +677,12 @@ proc hold_wires {block touched changed} {
         dict unset ::kept [$net getName]
       }
       continue
+    }
+    if {[dict exists $::base_patches [$net getName]]} {
+      foreach patch [dict get $::base_patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
+        lappend items [list box [[$block getTech] findLayer $layer] $x0 $y0 $x1 $y1]
+      }
     }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach item $items {

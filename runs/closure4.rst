@@ -50,6 +50,6 @@ The first try of the fourth round repaired run closure4's result with
 10 ps of margin and stopped before routing, because the stage script was
 edited while it ran (the flow reads a script as it goes). Its repair
 changed 57 cells for +10.1 ps of setup at SS and +5.2 ps of hold at FF, at
-the scaled estimate, with no data net over 90 ps. The fourth round then
-ran again from run full2 with the other three, in one ``make closure``
-with the patches kept (section 4).
+the scaled estimate, with no data net over 90 ps. The rounds then ran
+again from run full2 in one ``make closure`` with the patches kept, as run
+closure6 (``runs/closure6.rst``).

@@ -1,0 +1,86 @@
+===============================================================================
+Run closure6: the base revision's four closure rounds with the patches kept
+===============================================================================
+
+1. Run
+======
+
+``make closure WORK=build/full2 CLOSURE_CORES=14`` ran the four rounds of
+the base revision's closure stage from run full2's routed database, with
+the stage scripts of commit 1134850, which keep every routed net's own
+wire through the repair session's extractions and write the result
+session's database ahead of extraction. The committed Makefile gives the
+third round 10 ps of setup margin, not the 5 ps of run closure4, although
+its comment names 5 ps; the third round therefore differs from run
+closure4. The whole target took 2 h 5 min.
+
+The first two rounds repeated runs closure2 and closure3 exactly (753 and
+138 cells changed, the same routed figures), and now keep the router's
+patches: the first round's result holds 155,389 patches on 58,594 wires,
+against 154,407 on 58,209 in run full2, where every earlier closure
+result held none outside the nets it had just routed.
+
+2. Rounds
+=========
+
+The table below gives each round's stage figures: cells changed, the
+estimate after repair and the stage's own extraction of the routed
+result, setup at SS and hold at FF, and the routing session's time on 14
+threads.
+
+======== ======= ============ ============ ============ ============ ========
+Round    Cells   Setup,       Hold,        Setup,       Hold,        Routing
+         changed estimate     estimate     routed       routed       (min)
+======== ======= ============ ============ ============ ============ ========
+tree     753     +0.3 ps      +5.1 ps      -23.4 ps     -9.4 ps      30.4
+ports    138     +5.3 ps      +5.1 ps      -16.5 ps     -6.1 ps      13.9
+wires    176     +10.4 ps     +5.2 ps      +3.2 ps      +5.2 ps      12.7
+final    20      +10.5 ps     +5.2 ps      -1.9 ps      +5.2 ps      6.1
+======== ======= ============ ============ ============ ============ ========
+
+The third round met setup and hold in the stage's extraction, but left 15
+pins of one long net over 120 ps at SS (worst 132.6 ps at
+``place46043/A``). The fourth round's slew repair took them up with 20
+cells, and its routed result has no slew miss and two data nets over
+90 ps, but misses setup by 1.9 ps at one endpoint:
+
+.. code-block:: text
+
+   closure: after  setup WNS    -1.9 ps, TNS      -1.9 ps, 1 endpoints at SS
+   closure: after  hold WNS    10.3 ps at SS,     5.2 ps at FF, 0 endpoints
+   closure: after  0 slew misses, 2 data nets over 90 ps at SS
+
+The endpoint is ``u_end.end_pointer[13]`` from ``end_context[1]``, the
+path of run closure3. Each round has added a buffer to the 59 um net from
+the end unit's compare logic at x = 195 um to ``place44875`` at x = 254 um
+(``wire64359``, then ``wire64514``), and each time the routed net came out
+slower than its estimate (17.7 fF and 53.3 ps to the next output in this
+result). The repair cannot shorten the net, since its driver and load
+stand 59 um apart; the placement of the end unit's registers is the cause
+that closure1's record named, and it has not been changed.
+
+3. Routing check of the second round
+====================================
+
+``signoff run --only routing`` on the second round's ``6_1_fill.odb``
+(a configuration of its own pointing there) showed the patches back: no
+min-area miss is left, against 29,771 on M2 in run closure3. It still
+fails with 493 misses, mostly corner spacing and end-of-line keep-out on
+M2 to M5:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 19 items passed
+           fail rules/Corner_Spacing/M2: 106 ...
+           fail rules/Corner_Spacing/M4: 75 ...
+           fail rules/Lef58EolKeepOut/M4: 174 ...
+
+Of the 493, 200 lie between a net held in both rounds and a net that the
+first round routed again, and most of the rest involve a net that one of
+the rounds routed again. The held nets' special wires are copied from
+their path shapes, which do not include the patches, so the router did
+not see the held nets' patches and placed new wires too close to them.
+The repair session now also reads every net's patches from a DEF of its
+base database and adds them to the held nets' special wires (commit
+after 1134850). A second round with that change runs as variant
+``patch_check`` from the first round's result (section 4).
