@@ -530,14 +530,15 @@ CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 # estimated from placement (variant closure_tree). The second repairs the
 # first's routed result with every clock net extracted, moves a port
 # register that the routed tree left late, and keeps 5 ps of setup margin
-# (closure_ports). The third and fourth change no clock net, and time the
-# nets they change with wire estimates scaled by 1.25, between the 75th and
-# 90th percentiles of routed to estimated wire capacitance (closure_wires,
-# then closure). Each round lost setup and hold from its estimate to its
-# routed result: run closure2 23.7 ps of setup and 14.5 ps of hold at FF on
-# the split clock nets, run closure3 21.8 ps of setup on long repaired nets
-# and 11.2 ps of hold on the moved port register's clock net, and run
-# closure4 7.5 ps of setup, which the fourth round's 10 ps margin covers.
+# (closure_ports). The third and fourth change no clock net, time the nets
+# they change with wire estimates scaled by 1.25, between the 75th and 90th
+# percentiles of routed to estimated wire capacitance, and keep 10 ps of
+# setup margin (closure_wires, then closure). Each round lost setup and
+# hold from its estimate to its routed result: run closure2 23.7 ps of
+# setup and 14.5 ps of hold at FF on the split clock nets, run closure3
+# 21.8 ps of setup on long repaired nets and 11.2 ps of hold on the moved
+# port register's clock net, and run closure4 (5 ps of margin) 7.5 ps of
+# setup.
 CLOSURE_ROUND_PORTS = CLOSURE_VARIANT=closure_ports \
                       CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_tree/6_1_fill.odb \
                       CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5

@@ -82,5 +82,5 @@ their path shapes, which do not include the patches, so the router did
 not see the held nets' patches and placed new wires too close to them.
 The repair session now also reads every net's patches from a DEF of its
 base database and adds them to the held nets' special wires (commit
-after 1134850). A second round with that change runs as variant
+01c53f8). A second round with that change runs as variant
 ``patch_check`` from the first round's result (section 4).

@@ -22,17 +22,17 @@ feedthrough bands hold no shape of the slice.
 
 The table below gives each target of the specification against its measured
 figure for the base revision and the ECO revision, and the run that gave
-it. The base revision's layout and timing figures are from run closure3,
-the second round of the base revision's closure stage on run full2, signed
-off by `signoff run` with `--record` (`runs/closure3.rst`; stage scripts of
-commit 520cf03 with the guides for touched nets of commit dca2f6a). Figures
-marked closure4 are the stage's own extraction of the third round's routed
-result (`runs/closure4.rst`, scripts of commit dca2f6a), which agreed with
-the sign-off to 0.1 ps on closure3 and has not been signed off. Rows that
-name run full2 are from the flow's own routed database before the closure
-stage (`runs/full2.rst`). The ECO revision has not been routed or signed
-off: its figures are the stage's estimate after repair on run closure4's
-result (run eco1).
+it. The base revision's database is the fourth and last closure round of
+run closure6 (`runs/closure6.rst`, stage scripts of commit 1134850), whose
+figures are marked closure6 and are the stage's own extraction, which
+agreed with the sign-off to 0.1 ps on run closure3. Figures marked closure3
+are from the full sign-off (`signoff run` with `--record`) of run closure3,
+the same second round without the router's patches (`runs/closure3.rst`,
+scripts of commit 520cf03 with the guides for touched nets of commit
+dca2f6a). Rows that name run full2 are from the flow's own routed database
+before the closure stage (`runs/full2.rst`). The ECO revision has not been
+routed or signed off: its figures are the stage's estimate after repair on
+run closure4's result (run eco1).
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
@@ -40,11 +40,11 @@ result (run eco1).
 | Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | not run | bench `longpath`, closure3 |
 | Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request | not run | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | same RTL | bench `latency` |
-| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,918 standard cells routed (closure4: 84,962; taps and fill left out) | 1,671 cells inserted at the estimate | place2, closure3, closure4 |
+| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,987 standard cells routed (closure6; taps and fill left out) | 1,671 cells inserted at the estimate | place2, closure6 |
 | Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | same RTL | synth_pipes |
-| Core clock 937.5 MHz at SS | WNS 0 in both modes | func -16.5 ps, TNS -124.1 ps, 17 endpoints (sign-off); closure4: -2.1 ps at 2 endpoints; shift met | +10.1 ps at the estimate, not routed | closure3 signoff slack, closure4 |
-| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | -6.1 ps at FF at 1 endpoint (sign-off); closure4: +5.2 ps at FF | +2.0 ps at FF with 10 ps of uncertainty, at the estimate | closure3 signoff slack, closure4 |
-| Max transition | 120 ps (90 ps on data nets in the ECO revision) | passes, no pin over 120 ps at any corner | no data net over 90 ps at SS, at the estimate | closure3 signoff electrical |
+| Core clock 937.5 MHz at SS | WNS 0 in both modes | closure6: func -1.9 ps at 1 endpoint (`u_end.end_context[1]` to `end_pointer[13]`); closure3 sign-off: -16.5 ps at 17 endpoints, shift met | +10.1 ps at the estimate, not routed | closure6, closure3 signoff slack |
+| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | closure6: +5.2 ps at FF, +10.3 ps at SS; closure3 sign-off: -6.1 ps at FF at 1 endpoint | +2.0 ps at FF with 10 ps of uncertainty, at the estimate | closure6, closure3 signoff slack |
+| Max transition | 120 ps (90 ps on data nets in the ECO revision) | closure6: no pin over 120 ps at SS, 2 data nets over 90 ps; closure3 sign-off: passes at every corner | no data net over 90 ps at SS, at the estimate | closure3 signoff electrical |
 | Clock slew and port skew | signoff's clock limits | pass; port registers at most 32.4 ps from the `clk` mean (53.3 ps allowed) | frozen tree | closure3 signoff clocks, `scripts/clock_targets.tcl` |
 | Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same SDC budgets | closure3 signoff |
 | Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | full2, `make check-floorplan-final` |
@@ -54,7 +54,7 @@ result (run eco1).
 | Clock skew and insertion at SS | under 40 ps, about 300 ps | 101.9 ps, latest 431.6 ps, mean 370.1 ps | frozen tree | closure3, `scripts/clock_targets.tcl` |
 | ECO candidates (review R9) | under 1,000 | 18 data nets over 90 ps, no clock net, 3 hold endpoints under 5 ps and 196 under 10 ps at FF, 214 in all | | closure3, `scripts/eco_candidates.tcl` |
 | ECO changes | at most 4% of standard cells | | 1,817 cells (2.14% of 84,962): 1,671 inserted, 146 resized, 39 moved, none removed, at the estimate | eco1 |
-| Routing and DRC | no overflow, no DRC | the router's own count is 0, but the sign-off's routing and drc checks fail: every router patch was lost to extraction (29,771 M2 min-area misses, 45,603 V1 enclosure misses), and 11 wire ends were missing from the GDS; both are fixed in the stage scripts and the rounds run again | not run | closure3 signoff routing, drc, lvs |
+| Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and the routing check of its second round finds no min-area miss but 493 spacing and end-of-line misses beside held nets whose patches the router did not see (fixed in commit 01c53f8, not yet run through a round and a check) | not run | closure3 signoff, closure6 |
 | Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | not run | closure3 signoff power |
 | Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | grid frozen | closure3 signoff ir |
 | LVS | clean | fails only on the 11 GDS wire ends above (metal traced to the cells' pins; the kit has no device deck) | not run | closure3 signoff lvs |
@@ -68,27 +68,28 @@ result (run eco1).
 
 Neither revision is signed off, and release 1.0 is not declared.
 
-The base revision's closure stage now runs in four rounds on the flow's
-routed database (`make closure`). The first splits clock nets whose far
-loads pass 85 ps at SS and moves a late port register; the second repairs
-with every clock net extracted and moves the port register that the
-routed tree left late; the third and fourth change no clock net and time
-the nets they change with wire estimates scaled by 1.25, with 5 and then
-10 ps of setup margin. Each round routes only the nets it touched and the
-nets over its changed cells, while every other routed net is held as fixed
-special wires (11 to 25 minutes of routing on 14 threads).
+The base revision's closure stage runs in four rounds on the flow's routed
+database (`make closure`). The first splits clock nets whose far loads
+pass 85 ps at SS and moves a late port register; the second repairs with
+every clock net extracted and moves the port register that the routed
+tree left late; the third and fourth change no clock net, time the nets
+they change with wire estimates scaled by 1.25 and keep 10 ps of setup
+margin. Each round routes only the nets it touched and the nets over its
+changed cells, while every other routed net is held as fixed special
+wires. Run closure6 ran all four from run full2 in 2 h 8 min on 14
+routing threads.
 
-Run closure3, the second round, was signed off: SIGNOFF FAIL with 22
-checks passed. Electrical and clocks pass, and the workload ran on the
-final netlist at 5.026 node steps per cycle. Setup missed by 16.5 ps and
-hold by 6.1 ps at FF, lost between the repair's placement estimates and
-the routed wires; the third round (run closure4) reads -2.1 ps and +5.2 ps
-in the stage's own extraction. Routing, drc and lvs failed because every
-session of the stage extracted parasitics before writing its database,
-which drops the router's patches, and because the GDS writer drew 11 wire
-ends short. Both causes are fixed in the stage scripts (commits dca2f6a
-and 1134850), and the four rounds are running again from run full2 in one
-`make closure`; that run had not finished when this README was written.
+Run closure6's last round meets hold (+5.2 ps at FF) and slew, and misses
+setup by 1.9 ps at one endpoint, on the end unit's long net that each
+round has buffered again and that the routed wires keep slower than the
+estimate (`runs/closure6.rst`). Its sign-off was started and had not
+finished when this README was written. Its second round's routing check
+finds the router's patches kept, where run closure3's sign-off had failed
+routing and drc on their loss, but 493 spacing and end-of-line misses
+beside held nets, because the held nets' special wires did not carry
+their patches. The repair session now adds them (commit 01c53f8); that
+change has not yet been through a round and a routing check, so the base
+revision's routing is open and the four rounds must run again.
 
 The ECO revision's stage ran its repair on run closure4's result (run
 eco1) but did not route; no ECO database, view or sign-off exists.
@@ -99,22 +100,24 @@ eco1) but did not route; no ECO database, view or sign-off exists.
   constraints for both modes; the flow from synthesis to GDS with the
   designed floorplan, pins, M7 bands, grid, scan and clock tree; the
   closure stage's repair, held-wire routing and result sessions; electrical
-  and clock checks of the base revision in the sign-off; the
-  sustained-workload rate on the final netlist; the ECO candidate count of
-  review R9 (214 against 1,000); the hand-off views target and its checks
-  (tried on run full1).
-- Open, in `signoff/pending`: setup and hold of the base revision (run
-  closure3's sign-off, -16.5 ps and -6.1 ps at FF), the lost router patches
-  and GDS wire ends (routing, drc and lvs), clock skew (101.9 ps) and
-  insertion (431.6 ps) against the plan's budget, the clock-port skew that
-  run full1's views allow, and the ECO revision with its views, sign-off
-  and release.
-- Weaknesses found and not yet acted on: `make signoff` with both revisions
-  has not been run or timed from a clean checkout; from the stage times
-  measured (about 3 h 10 min to GDS, about 2 h 15 min for the four closure
-  rounds, 40 minutes for the ECO, and a sign-off of about 50 minutes for
-  each revision) it would take about 7 h 30 min. A CI trial takes 25 to 38
-  minutes, not 20.
+  and clock checks of the base revision in the sign-off (run closure3);
+  the sustained-workload rate on the final netlist; the ECO candidate
+  count of review R9 (214 against 1,000); the hand-off views target and
+  its checks (tried on run full1).
+- Open, in `signoff/pending`: setup of the base revision (-1.9 ps at one
+  endpoint in run closure6's extraction), its routing, drc and lvs
+  (patches beside held nets), clock skew (101.9 ps) and insertion
+  (431.6 ps) against the plan's budget, the clock-port skew that run
+  full1's views allow, and the ECO revision with its views, sign-off and
+  release.
+- Weaknesses found and not yet acted on: the end unit's driver and load
+  stand 59 um apart, and repair cannot close that path reliably; the
+  closure rounds' scripts must not be edited while a round runs, since the
+  flow reads a script as it goes (one round was lost to it); `make signoff`
+  with both revisions has not been run or timed from a clean checkout
+  (about 3 h 10 min to GDS, 2 h 10 min for the four closure rounds,
+  40 minutes for the ECO and about an hour of sign-off for each revision,
+  so about 8 hours); a CI trial takes 25 to 38 minutes, not 20.
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
