@@ -192,8 +192,8 @@ its own wire through the repair session's extractions, since extraction
 drops the router's patches. `make closure-stage CLOSURE_ROUTE=0` stops
 after repair and the change count, and `make closure-fails` shows the
 stage refusing a missing database and a broken cap. A round's detailed
-routing took 11 to 25 minutes on 14 threads at 16 to 26 GB (runs closure2
-to closure4). `CLOSURE_CORES` sets its threads (8 by default; the runs
+routing took 6 to 30 minutes on 14 threads at 12 to 26 GB (runs closure2
+to closure6). `CLOSURE_CORES` sets its threads (8 by default; the runs
 used 14).
 Detailed routing runs on 14 threads
 (`ROUTE_CORES`), the other stages on 8. The routed picture comes from `$PYTHON_EXE scripts/gds_picture.py GDS PNG`.
