@@ -45,13 +45,13 @@ run closure4's result (run eco1).
 | Core clock 937.5 MHz at SS | WNS 0 in both modes | closure6: func -1.9 ps at 1 endpoint (`u_end.end_context[1]` to `end_pointer[13]`); closure3 sign-off: -16.5 ps at 17 endpoints, shift met | +10.1 ps at the estimate, not routed | closure6, closure3 signoff slack |
 | Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | closure6: +5.2 ps at FF, +10.3 ps at SS; closure3 sign-off: -6.1 ps at FF at 1 endpoint | +2.0 ps at FF with 10 ps of uncertainty, at the estimate | closure6, closure3 signoff slack |
 | Max transition | 120 ps (90 ps on data nets in the ECO revision) | closure6: no pin over 120 ps at SS, 2 data nets over 90 ps; closure3 sign-off: passes at every corner | no data net over 90 ps at SS, at the estimate | closure3 signoff electrical |
-| Clock slew and port skew | signoff's clock limits | pass; port registers at most 32.4 ps from the `clk` mean (53.3 ps allowed) | frozen tree | closure3 signoff clocks, `scripts/clock_targets.tcl` |
+| Clock slew and port skew | signoff's clock limits | pass in closure3's sign-off; port registers at most 33.2 ps from the `clk` mean (53.3 ps allowed) in closure6 | frozen tree | closure3 signoff clocks, closure6 `scripts/clock_targets.tcl` |
 | Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same SDC budgets | closure3 signoff |
 | Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | full2, `make check-floorplan-final` |
-| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | frozen | full2, `scripts/check_layout.py` |
-| SLVT cells | under 28% | 7.67% | not measured | full2, `scripts/check_layout.py` |
-| Hold buffers | under 10% of cell area | 1.97% | not measured | full2, `scripts/check_layout.py` |
-| Clock skew and insertion at SS | under 40 ps, about 300 ps | 101.9 ps, latest 431.6 ps, mean 370.1 ps | frozen tree | closure3, `scripts/clock_targets.tcl` |
+| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | frozen | closure6, `scripts/check_layout.py` |
+| SLVT cells | under 28% | 7.92% | not measured | closure6, `scripts/check_layout.py` |
+| Hold buffers | under 10% of cell area | 2.11% of standard-cell area | not measured | closure6, `scripts/check_layout.py` |
+| Clock skew and insertion at SS | under 40 ps, about 300 ps | 102.2 ps, latest 433.8 ps, mean 371.4 ps | frozen tree | closure6, `scripts/clock_targets.tcl` |
 | ECO candidates (review R9) | under 1,000 | 18 data nets over 90 ps, no clock net, 3 hold endpoints under 5 ps and 196 under 10 ps at FF, 214 in all | | closure3, `scripts/eco_candidates.tcl` |
 | ECO changes | at most 4% of standard cells | | 1,817 cells (2.14% of 84,962): 1,671 inserted, 146 resized, 39 moved, none removed, at the estimate | eco1 |
 | Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and the routing check of its second round finds no min-area miss but 493 spacing and end-of-line misses beside held nets whose patches the router did not see (fixed in commit 01c53f8, not yet run through a round and a check) | not run | closure3 signoff, closure6 |
@@ -106,8 +106,8 @@ eco1) but did not route; no ECO database, view or sign-off exists.
   its checks (tried on run full1).
 - Open, in `signoff/pending`: setup of the base revision (-1.9 ps at one
   endpoint in run closure6's extraction), its routing, drc and lvs
-  (patches beside held nets), clock skew (101.9 ps) and insertion
-  (431.6 ps) against the plan's budget, the clock-port skew that run
+  (patches beside held nets), clock skew (102.2 ps) and insertion
+  (433.8 ps) against the plan's budget, the clock-port skew that run
   full1's views allow, and the ECO revision with its views, sign-off and
   release.
 - Weaknesses found and not yet acted on: the end unit's driver and load
