@@ -43,3 +43,24 @@ run closure4's standard cells, whose database has lost its router patches
 (run closure3), so the ECO was not routed, and nothing was written. Its
 routing, GDS, views and sign-off wait for the base revision's closing
 database.
+
+3. Run eco2
+===========
+
+Run eco2 ran the whole ECO stage on run closure6's third round (variant
+``closure_wires``), whose router patches are kept, with four routing
+threads at a lower priority. Its repair changed 1,788 cells (2.10% of
+84,972) for +10.8 ps of setup at SS, +2.0 ps of hold at FF with the 10 ps
+uncertainty and no slew miss, at the estimate:
+
+.. code-block:: text
+
+   closure: 1788 cells inserted, resized or moved, 2.10% of 84972 base standard cells
+   closure: repair setup WNS    10.8 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: repair hold WNS     8.3 ps at SS,     2.0 ps at FF, 0 endpoints
+
+Its detailed routing reached 30% of the first pass with 3,502 violations
+at 19.9 GB, and was then stopped by the kernel's out-of-memory killer
+(make error 137), beside the base revision's sign-off and the second
+round's routing check. Nothing was written, and the ECO revision has still
+not been routed.

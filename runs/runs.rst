@@ -66,6 +66,12 @@ closure4 routed,    none   -2.1     -2.5     +5.2   none      0    not read
          extracted
 eco1     repair,    none   +10.1    0.0      +2.0   none      none not read
          not routed
+closure6 repair,    none   +10.5    0.0      +5.2   none      none not read
+         not routed
+closure6 routed,    none   -1.9     -1.9     +5.2   none      0    not read
+         extracted
+eco2     repair,    none   +10.8    0.0      +2.0   none      none not read
+         not routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -113,4 +119,8 @@ Each decisive run has a record in this folder.
 - ``closure4.rst``: the third and fourth rounds, with wire estimates scaled
   from run closure3's measurement.
 - ``eco1.rst``: the ECO revision's repair on run closure4's result, up to
-  its change count (hold at FF with the ECO's 10 ps uncertainty).
+  its change count (hold at FF with the ECO's 10 ps uncertainty), and run
+  eco2 on run closure6's third round, whose routing the machine's memory
+  stopped.
+- ``closure6.rst``: the four closure rounds again from run full2 with the
+  router's patches kept, and the routing check of the second round.
