@@ -32,7 +32,7 @@ scripts of commit 520cf03 with the guides for touched nets of commit
 dca2f6a). Rows that name run full2 are from the flow's own routed database
 before the closure stage (`runs/full2.rst`). The ECO revision has not been
 routed or signed off: its figures are the stage's estimate after repair on
-run closure4's result (run eco1).
+run closure6's third round (run eco2, `runs/eco1.rst`).
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
@@ -40,9 +40,9 @@ run closure4's result (run eco1).
 | Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | not run | bench `longpath`, closure3 |
 | Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request | not run | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | same RTL | bench `latency` |
-| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,987 standard cells routed (closure6; taps and fill left out) | 1,671 cells inserted at the estimate | place2, closure6 |
+| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,987 standard cells routed (closure6; taps and fill left out) | 1,657 cells inserted at the estimate (eco2) | place2, closure6 |
 | Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | same RTL | synth_pipes |
-| Core clock 937.5 MHz at SS | WNS 0 in both modes | closure6: func -1.9 ps at 1 endpoint (`u_end.end_context[1]` to `end_pointer[13]`); closure3 sign-off: -16.5 ps at 17 endpoints, shift met | +10.1 ps at the estimate, not routed | closure6, closure3 signoff slack |
+| Core clock 937.5 MHz at SS | WNS 0 in both modes | closure6: func -1.9 ps at 1 endpoint (`u_end.end_context[1]` to `end_pointer[13]`); closure3 sign-off: -16.5 ps at 17 endpoints, shift met | +10.8 ps at the estimate, not routed | closure6, closure3 signoff slack |
 | Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | closure6: +5.2 ps at FF, +10.3 ps at SS; closure3 sign-off: -6.1 ps at FF at 1 endpoint | +2.0 ps at FF with 10 ps of uncertainty, at the estimate | closure6, closure3 signoff slack |
 | Max transition | 120 ps (90 ps on data nets in the ECO revision) | closure6: no pin over 120 ps at SS, 2 data nets over 90 ps; closure3 sign-off: passes at every corner | no data net over 90 ps at SS, at the estimate | closure3 signoff electrical |
 | Clock slew and port skew | signoff's clock limits | pass in closure3's sign-off; port registers at most 33.2 ps from the `clk` mean (53.3 ps allowed) in closure6 | frozen tree | closure3 signoff clocks, closure6 `scripts/clock_targets.tcl` |
@@ -53,7 +53,7 @@ run closure4's result (run eco1).
 | Hold buffers | under 10% of cell area | 2.11% of standard-cell area | not measured | closure6, `scripts/check_layout.py` |
 | Clock skew and insertion at SS | under 40 ps, about 300 ps | 102.2 ps, latest 433.8 ps, mean 371.4 ps | frozen tree | closure6, `scripts/clock_targets.tcl` |
 | ECO candidates (review R9) | under 1,000 | 18 data nets over 90 ps, no clock net, 3 hold endpoints under 5 ps and 196 under 10 ps at FF, 214 in all | | closure3, `scripts/eco_candidates.tcl` |
-| ECO changes | at most 4% of standard cells | | 1,817 cells (2.14% of 84,962): 1,671 inserted, 146 resized, 39 moved, none removed, at the estimate | eco1 |
+| ECO changes | at most 4% of standard cells | | 1,788 cells (2.10% of 84,972; 1,657 inserted, 131 resized, 37 moved, none removed) at the estimate (eco2); 1,817 (2.14%) on closure4 (eco1) | eco1, eco2 |
 | Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and the routing check of its second round finds no min-area miss but 493 spacing and end-of-line misses beside held nets whose patches the router did not see (fixed in commit 01c53f8, not yet run through a round and a check) | not run | closure3 signoff, closure6 |
 | Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | not run | closure3 signoff power |
 | Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | grid frozen | closure3 signoff ir |
@@ -91,8 +91,10 @@ their patches. The repair session now adds them (commit 01c53f8); that
 change has not yet been through a round and a routing check, so the base
 revision's routing is open and the four rounds must run again.
 
-The ECO revision's stage ran its repair on run closure4's result (run
-eco1) but did not route; no ECO database, view or sign-off exists.
+The ECO revision's stage repaired run closure6's third round (run eco2,
+2.10% of the cells at its estimate), and its routing was stopped by the
+machine's out-of-memory killer beside the base's sign-off; no ECO
+database, view or sign-off exists.
 
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and generated cases; the
