@@ -431,35 +431,39 @@ and figures of section 6 are those of run full1.
 ----------------
 
 Neither revision is signed off. The misses known at hand-off are listed
-below with the run that measured them. The base revision's figures are
-from run closure3, the second round of its closure stage, which went
-through the full sign-off.
+below with the run that measured them. The base revision's database is
+the last round of run closure6; run closure3, its second round without
+the router's patches, went through the full sign-off.
 
 =============================== ============================================ ================
 Miss                            Figure                                       Run
 =============================== ============================================ ================
-setup at SS (func)              -16.5 ps at 17 endpoints, TNS -124.1 ps;     closure3,
-                                -2.1 ps at 2 endpoints after the third       closure4
-                                round, in the stage's own extraction
-hold at FF                      -6.1 ps at 1 endpoint; +5.2 ps after the     closure3,
-                                third round                                  closure4
-router patches                  lost to extraction in every closure round:   closure3
-                                29,771 M2 min-area and 45,603 V1 enclosure
-                                misses in the sign-off's routing and drc
-                                checks; fixed in the stage scripts, the
-                                rounds run again
+setup at SS (func)              -1.9 ps at 1 endpoint in the stage's own     closure6
+                                extraction (``u_end.end_context[1]`` to
+                                ``end_pointer[13]``); -16.5 ps at 17
+                                endpoints in run closure3's sign-off
+hold at FF                      met in run closure6 (+5.2 ps); -6.1 ps at    closure6,
+                                1 endpoint in run closure3's sign-off        closure3
+router patches                  lost to extraction in run closure3 (29,771   closure3,
+                                M2 min-area and 45,603 V1 enclosure          closure6
+                                misses); kept in run closure6, whose second
+                                round still has 493 spacing and end-of-line
+                                misses beside held nets in the routing check
 GDS wire ends                   11 M2 segment ends missing from the GDS      closure3
-                                (lvs and drc); fixed in the result session
-clock skew at SS                101.9 ps against 40 ps                       closure3
-clock insertion at SS           latest 431.6 ps, mean 370.1 ps, against      closure3
+                                (lvs and drc); the result session draws
+                                such segments again
+clock skew at SS                102.2 ps against 40 ps                       closure6
+clock insertion at SS           latest 433.8 ps, mean 371.4 ps, against      closure6
                                 about 300 ps
 skew between the clock ports    ``lite_clk`` -36.4 to +4.7 ps from ``clk``,  full1, views
                                 against 20 ps both ways (section 6.5)
-ECO revision                    repaired at the stage's estimate only, not   eco1
-                                routed or signed off
+ECO revision                    repaired at the stage's estimate only        eco2
+                                (2.10% of the cells); its routing was
+                                stopped for memory, not signed off
 =============================== ============================================ ================
 
-Clock-pin slew, port-register skew (at most 32.4 ps from the ``clk`` mean
-against 53.3 ps) and max transition pass in run closure3's sign-off, and
-no clock net of the tree that the ECO revision keeps is over 90 ps at SS.
-The ECO candidate count of design review R9 is 214 against 1,000.
+Clock-pin slew and max transition pass in run closure3's sign-off, port
+registers lie within 33.2 ps of the ``clk`` mean in run closure6 (53.3 ps
+allowed), and no clock net of the tree that the ECO revision keeps is over
+90 ps at SS. The ECO candidate count of design review R9 is 214 against
+1,000 (run closure3).
