@@ -212,8 +212,10 @@ and the failing cases run once. The target fails if any of them failed.
 one revision on its existing database, and fail if there is none.
 `build/` holds every result and is not committed.
 
-`make views` writes the hand-off views of a revision (GDS, LEF, Liberty per
-mode and corner, netlist, SPEF and the mode SDCs) with a copy of its routed
-database to `build/views/REVISION`. `make check-views` reads them back, and
-`make check-views-fails` refuses broken copies. The integration notes,
-section 6, describe the views and their figures for run full1.
+`make views REVISION=base` (or `eco`) writes the hand-off views of a
+revision (GDS, LEF, Liberty per mode and corner, netlist, SPEF and the mode
+SDCs) from the variant `closure` (or `eco`) with a copy of its routed
+database to `build/views/REVISION`, and `make views-revisions` builds and
+checks both. `make check-views` reads them back, and `make
+check-views-fails` refuses broken copies. The integration notes, section
+6, describe the views and their figures for run full1.
