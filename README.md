@@ -47,22 +47,22 @@ run closure6's third round (run eco2, `runs/eco1.rst`).
 | Max transition | 120 ps (90 ps on data nets in the ECO revision) | closure6: no pin over 120 ps at SS, 2 data nets over 90 ps; closure3 sign-off: passes at every corner | no data net over 90 ps at SS, at the estimate | closure3 signoff electrical |
 | Clock slew and port skew | signoff's clock limits | pass in closure3's sign-off; port registers at most 33.2 ps from the `clk` mean (53.3 ps allowed) in closure6 | frozen tree | closure3 signoff clocks, closure6 `scripts/clock_targets.tcl` |
 | Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same SDC budgets | closure3 signoff |
-| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | full2, `make check-floorplan-final` |
+| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | closure6, `make check-floorplan-final` |
 | M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | frozen | closure6, `scripts/check_layout.py` |
 | SLVT cells | under 28% | 7.92% | not measured | closure6, `scripts/check_layout.py` |
 | Hold buffers | under 10% of cell area | 2.11% of standard-cell area | not measured | closure6, `scripts/check_layout.py` |
 | Clock skew and insertion at SS | under 40 ps, about 300 ps | 102.2 ps, latest 433.8 ps, mean 371.4 ps | frozen tree | closure6, `scripts/clock_targets.tcl` |
-| ECO candidates (review R9) | under 1,000 | 18 data nets over 90 ps, no clock net, 3 hold endpoints under 5 ps and 196 under 10 ps at FF, 214 in all | | closure3, `scripts/eco_candidates.tcl` |
+| ECO candidates (review R9) | under 1,000 | 2 data nets over 90 ps, no clock net, no hold endpoint under 5 ps and 190 under 10 ps at FF, 192 in all (closure3: 214) | | closure6, `scripts/eco_candidates.tcl` |
 | ECO changes | at most 4% of standard cells | | 1,788 cells (2.10% of 84,972; 1,657 inserted, 131 resized, 37 moved, none removed) at the estimate (eco2); 1,817 (2.14%) on closure4 (eco1) | eco1, eco2 |
 | Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and the routing check of its second round finds no min-area miss but 493 spacing and end-of-line misses beside held nets whose patches the router did not see (fixed in commit 01c53f8, not yet run through a round and a check) | not run | closure3 signoff, closure6 |
 | Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | not run | closure3 signoff power |
 | Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | grid frozen | closure3 signoff ir |
-| LVS | clean | fails only on the 11 GDS wire ends above (metal traced to the cells' pins; the kit has no device deck) | not run | closure3 signoff lvs |
+| LVS | clean | closure6: the GDS holds every database shape, but one short (`_032028_` to `net45300`) between a rerouted and a held net; closure3 failed on 11 GDS wire ends (metal traced to the cells' pins; the kit has no device deck) | not run | closure6, closure3 signoff lvs |
 | Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | not run | closure3 signoff |
-| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; shift simulation passes on full2's final netlist | not run | full2, `make scan-shift-final` |
+| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; chains and floorplan checked and shift simulation passes on the final netlist | not run | closure6, `make check-floorplan-final netlist-scan-shift` |
 | Coverage | 90% of lines and branches | 100% lines, 99.76% branches | same RTL | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85.0%) | same RTL | closure3 signoff mutants |
-| Four-state simulation | no unknown control output after reset | passes on the RTL and full2's final netlist, 3,102 cycles | not run | full2, `make four-state-netlist` |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles | not run | closure6, `make netlist-four-state` |
 
 ## Status
 
