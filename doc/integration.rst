@@ -423,9 +423,19 @@ the variant ``eco`` with the ECO SDC.
    make views REVISION=eco
    make check-views REVISION=eco
 
-No view of either revision has been written or checked yet, since neither
-has a final database with the router's patches (section 7.3). The views
-and figures of section 6 are those of run full1.
+The base revision's views were written from run closure6's last round,
+which is not signed off (section 7.3), and ``make check-views`` passed on
+them (205 checks, none failed). Their clock insertion from the ports,
+earliest to latest, is listed below in ps. No view of the ECO revision
+exists. The port timing tables of section 6 are those of run full1.
+
+====== ================= =================
+Corner ``clk``           ``lite_clk``
+====== ================= =================
+SS     274.9 to 383.4    314.0 to 361.7
+TT     214.1 to 300.2    239.4 to 276.7
+FF     178.9 to 252.0    197.5 to 229.4
+====== ================= =================
 
 7.3 Known misses
 ----------------

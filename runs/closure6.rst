@@ -82,5 +82,47 @@ their path shapes, which do not include the patches, so the router did
 not see the held nets' patches and placed new wires too close to them.
 The repair session now also reads every net's patches from a DEF of its
 base database and adds them to the held nets' special wires (commit
-01c53f8). A second round with that change runs as variant
-``patch_check`` from the first round's result (section 4).
+01c53f8). A second round with that change ran as variant
+``patch_check`` from the first round's result (section 5).
+
+4. Sign-off
+===========
+
+``signoff run`` with ``--record`` read the last round's final database
+(about an hour on eight jobs, with the routing check of section 5 beside
+it). SIGNOFF_VERDICT
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.001864 ns (at least 0), u_walk_core.u_end.end_context[1]$_DFFE_PP_/QN to u_walk_core.u_end.end_pointer[13]$_SDFFCE_PN0P_/D; 1 of 25881 endpoints miss
+   OPEN  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: _032028_ to net45300
+   PASS  electrical   13 of 13 items passed
+   PASS  gatesim      24 of 24 items passed
+
+Hold passes at every corner in both modes, and slack agrees with the
+stage's own extraction to 0.1 ps. The GDS now holds every shape of the
+database, but lvs finds one short between ``_032028_``, which the third
+round routed again, and ``net45300``, which every round held: the router
+did not see the held net's patches (section 3).
+
+The project's own checks on the same database passed, apart from clock
+skew (102.2 ps) and insertion (433.8 ps) against the plan's figures:
+chains and floorplan, the scan shift simulation and the four-state
+simulation of the final netlist, SLVT 7.92%, hold buffers 2.11% of the
+standard-cell area, port registers within 33.2 ps of the ``clk`` mean,
+and 192 ECO candidates (2 data nets over 90 ps, 190 hold endpoints under
+10 ps at FF, none under 5 ps).
+
+5. Patches on the held nets
+===========================
+
+The variant ``patch_check`` repeated the second round from the first
+round's result with commit 01c53f8, which adds each held net's patches
+(155,389 on 58,594 nets, read from the DEF of the round's base) to its
+special wires: 1,903,573 held shapes against 1,750,803. The same 138
+cells changed. Routing took 25.3 min on six threads beside the sign-off
+and ended with 0 violations, and the routed result reads -16.7 ps setup
+at SS and -6.4 ps hold at FF, against -16.5 ps and -6.1 ps without the
+held patches. PATCH_RESULT
