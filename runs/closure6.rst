@@ -89,8 +89,9 @@ base database and adds them to the held nets' special wires (commit
 ===========
 
 ``signoff run`` with ``--record`` read the last round's final database
-(about an hour on eight jobs, with the routing check of section 5 beside
-it). SIGNOFF_VERDICT
+(44 min on eight jobs, with the routing check of section 5 beside it).
+Its verdict is SIGNOFF OPEN: 24 checks passed, and routing, drc, lvs and
+slack are open under their pending rows.
 
 .. code-block:: text
 
@@ -98,14 +99,25 @@ it). SIGNOFF_VERDICT
            fail setup/func/SS: -0.001864 ns (at least 0), u_walk_core.u_end.end_context[1]$_DFFE_PP_/QN to u_walk_core.u_end.end_pointer[13]$_SDFFCE_PN0P_/D; 1 of 25881 endpoints miss
    OPEN  lvs          6 of 7 items passed
            fail shorts: 1 shorts: _032028_ to net45300
+   OPEN  routing      4 of 20 items passed
+           fail rules/Lef58EolKeepOut/M4: 210 ...
+           fail rules/Corner_Spacing/M2: 115 ...
+   OPEN  drc          3 of 6 items passed
+           fail rule/M4.S.2: 84 of 'Min. horizontal spacing between M4 : 40nm'
    PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
    PASS  gatesim      24 of 24 items passed
 
 Hold passes at every corner in both modes, and slack agrees with the
 stage's own extraction to 0.1 ps. The GDS now holds every shape of the
 database, but lvs finds one short between ``_032028_``, which the third
 round routed again, and ``net45300``, which every round held: the router
-did not see the held net's patches (section 3).
+did not see the held net's patches (section 3). The routing check finds
+556 misses, corner spacing and end-of-line keep-out on M2 to M5 beside
+held nets, and drc 98 spacing misses on M2, M4 and M5, against 45,603 V1
+enclosure and 4,166 corner-spacing misses in run closure3. Electrical,
+clocks, IR drop, power, mutants, equivalence and the workload on the final
+netlist (5.026 node steps per cycle) pass.
 
 The project's own checks on the same database passed, apart from clock
 skew (102.2 ps) and insertion (433.8 ps) against the plan's figures:
@@ -125,4 +137,23 @@ special wires: 1,903,573 held shapes against 1,750,803. The same 138
 cells changed. Routing took 25.3 min on six threads beside the sign-off
 and ended with 0 violations, and the routed result reads -16.7 ps setup
 at SS and -6.4 ps hold at FF, against -16.5 ps and -6.1 ps without the
-held patches. PATCH_RESULT
+held patches. 
+
+``signoff run --only routing`` on its result found 223 misses that name
+two nets, against 291 on the second round without the held patches. The
+table below sorts them by what each round did with the two nets.
+
+============================================= ========== ==========
+Nets of a miss                                Without    With held
+                                              patches    patches
+============================================= ========== ==========
+held in both rounds, and routed in the first  200        200
+round and held in the second
+one of them routed again in the second round  91         23
+============================================= ========== ==========
+
+The misses that the second round's own routing causes fell from 91 to
+23, and the 200 from the first round's routing stay, since that round ran
+without the held patches. The four rounds must therefore run again with
+commit 01c53f8, and the 23 left show that the held patches do not remove
+every such miss; the rest are not yet explained.

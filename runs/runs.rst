@@ -70,6 +70,8 @@ closure6 repair,    none   +10.5    0.0      +5.2   none      none not read
          not routed
 closure6 routed,    none   -1.9     -1.9     +5.2   none      0    not read
          extracted
+closure6 routed,    func   -1.9     -1.9     +5.2   none      0    not read
+         sign-off
 eco2     repair,    none   +10.8    0.0      +2.0   none      none not read
          not routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========

@@ -7,46 +7,46 @@ the category and action of the deepest matching rule, or a continuation
 pointer into the chip's DRAM trie. It is one flat level in ASAP7 at
 937.5 MHz, with 12 SRAM macros and six walk pipes.
 
-![Routed layout of run closure3](runs/closure3_routed.png)
+![Routed layout of run closure6](runs/closure6_routed.png)
 
-Routed layout of run closure3, the base revision's second closure round,
+Routed layout of run closure6, the base revision's last closure round,
 drawn from its GDS by `scripts/gds_picture.py` with only the top cell's own
-shapes: M2 blue (mostly the rails of the standard-cell rows and the band's
-short wires), M3 green, M4 orange, M5 red, M6 purple and M7 cyan. The
-white areas striped by the M4 and M6 grid are the twelve SRAM macros,
-eight node banks and key stores along the north and south edges and the
-two tables in the central band, where most signal wiring runs. The four M7
-feedthrough bands hold no shape of the slice.
+shapes: M2 blue (mostly the rails of the standard-cell rows), M3 green, M4
+orange, M5 red, M6 purple and M7 cyan. The white areas striped by the M4
+and M6 grid are the twelve SRAM macros, eight node banks and key stores
+along the north and south edges and the two tables in the central band,
+where most signal wiring runs, largely on M4. The four M7 feedthrough
+bands hold no shape of the slice.
 
 ## Targets and measured results
 
 The table below gives each target of the specification against its measured
 figure for the base revision and the ECO revision, and the run that gave
 it. The base revision's database is the fourth and last closure round of
-run closure6 (`runs/closure6.rst`, stage scripts of commit 1134850), whose
-figures are marked closure6 and are the stage's own extraction, which
-agreed with the sign-off to 0.1 ps on run closure3. Figures marked closure3
-are from the full sign-off (`signoff run` with `--record`) of run closure3,
-the same second round without the router's patches (`runs/closure3.rst`,
-scripts of commit 520cf03 with the guides for touched nets of commit
-dca2f6a). Rows that name run full2 are from the flow's own routed database
-before the closure stage (`runs/full2.rst`). The ECO revision has not been
-routed or signed off: its figures are the stage's estimate after repair on
-run closure6's third round (run eco2, `runs/eco1.rst`).
+run closure6 (`runs/closure6.rst`, stage scripts of commit 1134850), signed
+off by `signoff run` with `--record` (SIGNOFF OPEN, not signed off);
+figures marked closure6 come from that sign-off or from the project's own
+checks of the same database. Figures marked closure3 are from the full
+sign-off of run closure3, the same second round without the router's
+patches (`runs/closure3.rst`). Rows that name run full2 are from the
+flow's own routed database before the closure stage (`runs/full2.rst`).
+The ECO revision has not been routed or signed off: its figures are the
+stage's estimate after repair on run closure6's third round (run eco2,
+`runs/eco1.rst`).
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | not run | bench `workload`, closure3 signoff gatesim |
-| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | not run | bench `longpath`, closure3 |
+| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | not run | bench `workload`, closure6 signoff gatesim |
+| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | not run | bench `longpath`, closure6 |
 | Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request | not run | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | same RTL | bench `latency` |
 | Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,987 standard cells routed (closure6; taps and fill left out) | 1,657 cells inserted at the estimate (eco2) | place2, closure6 |
 | Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | same RTL | synth_pipes |
-| Core clock 937.5 MHz at SS | WNS 0 in both modes | closure6: func -1.9 ps at 1 endpoint (`u_end.end_context[1]` to `end_pointer[13]`); closure3 sign-off: -16.5 ps at 17 endpoints, shift met | +10.8 ps at the estimate, not routed | closure6, closure3 signoff slack |
-| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | closure6: +5.2 ps at FF, +10.3 ps at SS; closure3 sign-off: -6.1 ps at FF at 1 endpoint | +2.0 ps at FF with 10 ps of uncertainty, at the estimate | closure6, closure3 signoff slack |
-| Max transition | 120 ps (90 ps on data nets in the ECO revision) | closure6: no pin over 120 ps at SS, 2 data nets over 90 ps; closure3 sign-off: passes at every corner | no data net over 90 ps at SS, at the estimate | closure3 signoff electrical |
-| Clock slew and port skew | signoff's clock limits | pass in closure3's sign-off; port registers at most 33.2 ps from the `clk` mean (53.3 ps allowed) in closure6 | frozen tree | closure3 signoff clocks, closure6 `scripts/clock_targets.tcl` |
-| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same SDC budgets | closure3 signoff |
+| Core clock 937.5 MHz at SS | WNS 0 in both modes | func -1.9 ps at 1 endpoint (`u_end.end_context[1]` to `end_pointer[13]`), shift met (closure3: -16.5 ps at 17 endpoints) | +10.8 ps at the estimate, not routed | closure6 signoff slack |
+| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | met at every corner in both modes (closure3: -6.1 ps at FF at 1 endpoint) | +2.0 ps at FF with 10 ps of uncertainty, at the estimate | closure6 signoff slack |
+| Max transition | 120 ps (90 ps on data nets in the ECO revision) | passes at every corner, 2 data nets over 90 ps at SS | no data net over 90 ps at SS, at the estimate | closure6 signoff electrical |
+| Clock slew and port skew | signoff's clock limits | pass; port registers at most 33.2 ps from the `clk` mean (53.3 ps allowed) | frozen tree | closure6 signoff clocks, `scripts/clock_targets.tcl` |
+| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same SDC budgets | closure6 signoff |
 | Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | closure6, `make check-floorplan-final` |
 | M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | frozen | closure6, `scripts/check_layout.py` |
 | SLVT cells | under 28% | 7.92% | not measured | closure6, `scripts/check_layout.py` |
@@ -54,14 +54,14 @@ run closure6's third round (run eco2, `runs/eco1.rst`).
 | Clock skew and insertion at SS | under 40 ps, about 300 ps | 102.2 ps, latest 433.8 ps, mean 371.4 ps | frozen tree | closure6, `scripts/clock_targets.tcl` |
 | ECO candidates (review R9) | under 1,000 | 2 data nets over 90 ps, no clock net, no hold endpoint under 5 ps and 190 under 10 ps at FF, 192 in all (closure3: 214) | | closure6, `scripts/eco_candidates.tcl` |
 | ECO changes | at most 4% of standard cells | | 1,788 cells (2.10% of 84,972; 1,657 inserted, 131 resized, 37 moved, none removed) at the estimate (eco2); 1,817 (2.14%) on closure4 (eco1) | eco1, eco2 |
-| Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and the routing check of its second round finds no min-area miss but 493 spacing and end-of-line misses beside held nets whose patches the router did not see (fixed in commit 01c53f8, not yet run through a round and a check) | not run | closure3 signoff, closure6 |
-| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | not run | closure3 signoff power |
-| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | grid frozen | closure3 signoff ir |
-| LVS | clean | closure6: the GDS holds every database shape, but one short (`_032028_` to `net45300`) between a rerouted and a held net; closure3 failed on 11 GDS wire ends (metal traced to the cells' pins; the kit has no device deck) | not run | closure6, closure3 signoff lvs |
-| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | not run | closure3 signoff |
+| Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and its sign-off finds 556 corner-spacing and end-of-line misses in routing and 98 spacing misses in drc, beside held nets whose patches the router did not see; with the held patches of commit 01c53f8 a second round caused 23 instead of 91 (patch_check), and the rounds must run again | not run | closure3, closure6 signoff routing, drc |
+| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | not run | closure6 signoff power |
+| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | grid frozen | closure6 signoff ir |
+| LVS | clean | the GDS holds every database shape, but one short (`_032028_` to `net45300`) between a rerouted and a held net (closure3: 11 GDS wire ends missing); metal traced to the cells' pins, since the kit has no device deck | not run | closure6 signoff lvs |
+| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | not run | closure6 signoff |
 | Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; chains and floorplan checked and shift simulation passes on the final netlist | not run | closure6, `make check-floorplan-final netlist-scan-shift` |
 | Coverage | 90% of lines and branches | 100% lines, 99.76% branches | same RTL | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85.0%) | same RTL | closure3 signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85.0%) | same RTL | closure6 signoff mutants |
 | Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles | not run | closure6, `make netlist-four-state` |
 
 ## Status
@@ -79,17 +79,18 @@ changed cells, while every other routed net is held as fixed special
 wires. Run closure6 ran all four from run full2 in 2 h 8 min on 14
 routing threads.
 
-Run closure6's last round meets hold (+5.2 ps at FF) and slew, and misses
-setup by 1.9 ps at one endpoint, on the end unit's long net that each
-round has buffered again and that the routed wires keep slower than the
-estimate (`runs/closure6.rst`). Its sign-off was started and had not
-finished when this README was written. Its second round's routing check
-finds the router's patches kept, where run closure3's sign-off had failed
-routing and drc on their loss, but 493 spacing and end-of-line misses
-beside held nets, because the held nets' special wires did not carry
-their patches. The repair session now adds them (commit 01c53f8); that
-change has not yet been through a round and a routing check, so the base
-revision's routing is open and the four rounds must run again.
+Run closure6's last round was signed off with `--record`: SIGNOFF OPEN,
+24 checks passed, and slack, routing, drc and lvs open under their pending
+rows (`runs/closure6.rst`). Hold, slew, clocks, IR drop, power, mutants,
+equivalence and the workload on the final netlist pass. Setup misses by
+1.9 ps at one endpoint, on the end unit's long net that each round has
+buffered again and that the routed wires keep slower than the estimate.
+The router's patches are kept, where run closure3 had lost them, but the
+held nets' special wires did not carry their patches, so routing shows
+556 spacing and end-of-line misses, drc 98 and lvs one short beside held
+nets. The repair session now adds the held patches (commit 01c53f8); a
+second round with it caused 23 such misses instead of 91 (variant
+`patch_check`), so the four rounds must run again with it.
 
 The ECO revision's stage repaired run closure6's third round (run eco2,
 2.10% of the cells at its estimate), and its routing was stopped by the
@@ -102,12 +103,12 @@ database, view or sign-off exists.
   constraints for both modes; the flow from synthesis to GDS with the
   designed floorplan, pins, M7 bands, grid, scan and clock tree; the
   closure stage's repair, held-wire routing and result sessions; electrical
-  and clock checks of the base revision in the sign-off (run closure3);
+  and clock checks of the base revision in the sign-off (run closure6);
   the sustained-workload rate on the final netlist; the ECO candidate
-  count of review R9 (214 against 1,000); the hand-off views target and
-  its checks (tried on run full1).
+  count of review R9 (192 against 1,000); the hand-off views target and
+  its checks, which pass on the base revision's views of run closure6.
 - Open, in `signoff/pending`: setup of the base revision (-1.9 ps at one
-  endpoint in run closure6's extraction), its routing, drc and lvs
+  endpoint in run closure6's sign-off), its routing, drc and lvs
   (patches beside held nets), clock skew (102.2 ps) and insertion
   (433.8 ps) against the plan's budget, the clock-port skew that run
   full1's views allow, and the ECO revision with its views, sign-off and
