@@ -12,7 +12,7 @@ wire through the repair session's extractions and write the result
 session's database ahead of extraction. The committed Makefile gives the
 third round 10 ps of setup margin, not the 5 ps of run closure4, although
 its comment names 5 ps; the third round therefore differs from run
-closure4. The whole target took 2 h 5 min.
+closure4. The whole target took 2 h 8 min.
 
 The first two rounds repeated runs closure2 and closure3 exactly (753 and
 138 cells changed, the same routed figures), and now keep the router's
