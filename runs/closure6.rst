@@ -77,7 +77,8 @@ M2 to M5:
 
 Of the 493, 200 lie between a net held in both rounds and a net that the
 first round routed again, and most of the rest involve a net that one of
-the rounds routed again. The held nets' special wires are copied from
+the rounds routed again (this split was counted with the bracket error
+that section 5 describes, so it is not exact). The held nets' special wires are copied from
 their path shapes, which do not include the patches, so the router did
 not see the held nets' patches and placed new wires too close to them.
 The repair session now also reads every net's patches from a DEF of its
@@ -139,21 +140,24 @@ and ended with 0 violations, and the routed result reads -16.7 ps setup
 at SS and -6.4 ps hold at FF, against -16.5 ps and -6.1 ps without the
 held patches. 
 
-``signoff run --only routing`` on its result found 223 misses that name
-two nets, against 291 on the second round without the held patches. The
-table below sorts them by what each round did with the two nets.
+``signoff run --only routing`` on its result found 373 misses, each
+naming two nets. A first count of them by what each round did with the two
+nets took every net whose name holds a bracket as routed again, since the
+held-net lists (``closure_held.txt``) write such names with escaped
+brackets, and so reported 23 misses caused by the second round. Read with
+the escapes removed, the count is:
 
-============================================= ========== ==========
-Nets of a miss                                Without    With held
-                                              patches    patches
-============================================= ========== ==========
-held in both rounds, and routed in the first  200        200
-round and held in the second
-one of them routed again in the second round  91         23
-============================================= ========== ==========
+============================================= ==========
+Nets of a miss                                With held
+                                              patches
+============================================= ==========
+both held in the second round, one of them    373
+routed again in the first round
+one of them routed again in the second round  0
+============================================= ==========
 
-The misses that the second round's own routing causes fell from 91 to
-23, and the 200 from the first round's routing stay, since that round ran
-without the held patches. The four rounds must therefore run again with
-commit 01c53f8, and the 23 left show that the held patches do not remove
-every such miss; the rest are not yet explained.
+The second round, with the held patches, caused no miss of its own; every
+miss comes from the first round, which ran without them. The four rounds
+must therefore run again with commit 01c53f8. The count was made by a
+short script over the sign-off's ``violations.txt`` and the two rounds'
+held-net lists, not by a committed check.

@@ -54,7 +54,7 @@ stage's estimate after repair on run closure6's third round (run eco2,
 | Clock skew and insertion at SS | under 40 ps, about 300 ps | 102.2 ps, latest 433.8 ps, mean 371.4 ps | frozen tree | closure6, `scripts/clock_targets.tcl` |
 | ECO candidates (review R9) | under 1,000 | 2 data nets over 90 ps, no clock net, no hold endpoint under 5 ps and 190 under 10 ps at FF, 192 in all (closure3: 214) | | closure6, `scripts/eco_candidates.tcl` |
 | ECO changes | at most 4% of standard cells | | 1,788 cells (2.10% of 84,972; 1,657 inserted, 131 resized, 37 moved, none removed) at the estimate (eco2); 1,817 (2.14%) on closure4 (eco1) | eco1, eco2 |
-| Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and its sign-off finds 556 corner-spacing and end-of-line misses in routing and 98 spacing misses in drc, beside held nets whose patches the router did not see; with the held patches of commit 01c53f8 a second round caused 23 instead of 91 (patch_check), and the rounds must run again | not run | closure3, closure6 signoff routing, drc |
+| Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and its sign-off finds 556 corner-spacing and end-of-line misses in routing and 98 spacing misses in drc, beside held nets whose patches the router did not see; with the held patches of commit 01c53f8 a second round caused none of its own (patch_check: all 373 misses come from the first round, which ran without them), and the rounds must run again | not run | closure3, closure6 signoff routing, drc |
 | Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | not run | closure6 signoff power |
 | Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | grid frozen | closure6 signoff ir |
 | LVS | clean | the GDS holds every database shape, but one short (`_032028_` to `net45300`) between a rerouted and a held net (closure3: 11 GDS wire ends missing); metal traced to the cells' pins, since the kit has no device deck | not run | closure6 signoff lvs |
@@ -89,8 +89,9 @@ The router's patches are kept, where run closure3 had lost them, but the
 held nets' special wires did not carry their patches, so routing shows
 556 spacing and end-of-line misses, drc 98 and lvs one short beside held
 nets. The repair session now adds the held patches (commit 01c53f8); a
-second round with it caused 23 such misses instead of 91 (variant
-`patch_check`), so the four rounds must run again with it.
+second round with it caused none of its own (variant `patch_check`:
+all 373 of its misses name a net that the first round routed again
+without them), so the four rounds must run again with it.
 
 The ECO revision's stage repaired run closure6's third round (run eco2,
 2.10% of the cells at its estimate), and its routing was stopped by the
