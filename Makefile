@@ -520,6 +520,10 @@ CLOSURE_PORT_MOVES   ?= 1
 # Untouched routed nets are held as fixed special wires while the touched
 # nets are routed; 0 routes with every net as it is
 CLOSURE_HOLD_WIRES  ?= 1
+# A flip-flop clocked well before its launching flip-flop and short of the
+# setup margin gets its clock through one more buffer (flow/closure.tcl,
+# capture delays); base revision only
+CLOSURE_CAPTURE_DELAYS ?= 0
 
 CLOSURE_RESULTS     := $(WORK_HOME)/results/asap7/ucm_slice/$(CLOSURE_VARIANT)
 CLOSURE_LOGS        := $(WORK_HOME)/logs/asap7/ucm_slice/$(CLOSURE_VARIANT)
@@ -538,7 +542,13 @@ CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 # setup and 14.5 ps of hold at FF on the split clock nets, run closure3
 # 21.8 ps of setup on long repaired nets and 11.2 ps of hold on the moved
 # port register's clock net, and run closure4 (5 ps of margin) 7.5 ps of
-# setup.
+# setup. The end unit's paths from end_context to end_pointer lost 7 to
+# 35 ps in each round that buffered them again (runs closure6 and closure7),
+# since their registers stand far apart, and at SS the launch is timed late
+# and the capture early over separate branches of the tree (48 ps apart,
+# 10.7 ps of it given back). The fourth round therefore
+# also delays the capture clock of such flip-flops (capture delays) before
+# it repairs, so that repair need not buffer those long nets again.
 CLOSURE_ROUND_PORTS = CLOSURE_VARIANT=closure_ports \
                       CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_tree/6_1_fill.odb \
                       CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5
@@ -546,7 +556,8 @@ CLOSURE_ROUND_WIRES = CLOSURE_VARIANT=closure_wires \
                       CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_ports/6_1_fill.odb \
                       CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
 CLOSURE_ROUND_FINAL = CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_wires/6_1_fill.odb \
-                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
+                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25 \
+                      CLOSURE_CAPTURE_DELAYS=1
 
 closure:
 	$(MAKE) closure-stage CLOSURE_VARIANT=closure_tree
@@ -577,7 +588,8 @@ CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES)
 	        CLOSURE_SLEW_MARGIN=$(CLOSURE_SLEW_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
 	        CLOSURE_CHANGE_CAP=$(CLOSURE_CHANGE_CAP) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
 	        CLOSURE_CLOCK_SPLITS=$(CLOSURE_CLOCK_SPLITS) CLOSURE_PORT_MOVES=$(CLOSURE_PORT_MOVES) \
-	        CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_WIRE_SCALE=$(CLOSURE_WIRE_SCALE) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES)
+	        CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_WIRE_SCALE=$(CLOSURE_WIRE_SCALE) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES) \
+	        CLOSURE_CAPTURE_DELAYS=$(CLOSURE_CAPTURE_DELAYS)
 
 closure-stage:
 	mkdir -p $(CLOSURE_LOGS)

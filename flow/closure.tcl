@@ -13,6 +13,7 @@ set clock_splits_on $::env(CLOSURE_CLOCK_SPLITS)
 set port_moves_on   $::env(CLOSURE_PORT_MOVES)
 set setup_margin    $::env(CLOSURE_SETUP_MARGIN)
 set hold_wires  $::env(CLOSURE_HOLD_WIRES)
+set capture_delays_on $::env(CLOSURE_CAPTURE_DELAYS)
 
 read_db $base_odb
 set block [ord::get_db_block]
@@ -291,14 +292,136 @@ proc port_register_moves {{report_only 0}} {
   return $moves
 }
 
-proc apply_clock_edits {splits moves} {
+# Capture delays: a flip-flop that misses setup, or keeps less than the
+# setup margin, gets its clock through one more buffer, placed among such
+# flip-flops of its clock net, which clocks it later by the buffer's delay.
+# Only a flip-flop whose own outgoing paths keep the delay and the margin
+# over again at SS is taken, none clocked more than 20 ps after its
+# launching flip-flop, and a port register only if it stays within 80% of
+# the port-skew limit of its clock's mean. The end unit's end_pointer
+# registers are the case: their launching end_context registers share only
+# the tree's first levels with them, so at SS the launch is timed late and
+# the capture early over about 330 ps of separate tree (48 ps apart, 10.7
+# ps of it given back as reconvergence pessimism, run closure7's third
+# round), and the long wires between the two, which each round has
+# buffered again, came out 7 to 35 ps slower routed than estimated.
+set capture_delay_skew 20.0
+set capture_delay_room 150.0
+set capture_delay_buffer BUFx4_ASAP7_75t_L
+# The most that the buffer and its net add at SS, for the port-skew bound
+set capture_delay_most 40.0
+
+proc port_register_names {} {
+  set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_en]
+  set names [dict create]
+  foreach pin [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![get_property $pin is_port]} {
+      dict set names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+  return $names
+}
+
+proc capture_delays {margin} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ports [port_register_names]
+  set means [dict create]
+  foreach clock {clk lite_clk} {
+    set all {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend all [get_property $pin arrival_max_rise]
+      }
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  }
+  set taken [dict create]
+  set groups [dict create]
+  # The path ends are read before any other search, which frees them
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [list [get_property $end endpoint] [get_property $end startpoint] [get_property $end slack]]
+  }
+  foreach end $ends {
+    lassign $end end_pin start_pin slack
+    if {[get_property $end_pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+    set inst_name [$inst getName]
+    if {[dict exists $taken $inst_name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    if {[get_property $start_pin is_port]} {
+      continue
+    }
+    set start_inst [sta::sta_to_db_inst [get_cells -of_objects $start_pin]]
+    if {[[$start_inst getMaster] findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set start_clock_pin [get_pins [$start_inst getName]/CLK]
+    set capture_pin [get_pins $inst_name/CLK]
+    set skew [expr {[get_property $start_clock_pin arrival_max_rise] - [get_property $capture_pin arrival_max_rise]}]
+    if {$skew < -$::capture_delay_skew} {
+      continue
+    }
+    # A port register stays within 80% of the port-skew limit of its
+    # clock's mean arrival with the delay added
+    if {[dict exists $ports $inst_name]} {
+      set clock [lindex [get_full_name [get_property $capture_pin clocks]] 0]
+      set late [expr {[get_property $capture_pin arrival_max_rise] + $::capture_delay_most - [dict get $means $clock]}]
+      if {$late > 0.8 * 0.05 * [get_property [get_clocks $clock] period]} {
+        puts [format "closure: port register %s would be %.1f ps after the mean of %s, no capture delay" $inst_name $late $clock]
+        continue
+      }
+    }
+    set outgoing [find_timing_paths -path_delay max -scenes slow -from $capture_pin -group_path_count 1]
+    set room [expr {[llength $outgoing] ? [get_property [lindex $outgoing 0] slack] : 1e9}]
+    if {$room < $::capture_delay_room} {
+      puts [format "closure: %s keeps %.1f ps on its own paths, no capture delay" $inst_name $room]
+      continue
+    }
+    dict set taken $inst_name 1
+    set iterm [$inst findITerm CLK]
+    puts [format "closure: %s at %.1f ps, clocked %.1f ps before its launch (latest arrivals), %.1f ps on its own paths" \
+            $inst_name $slack $skew $room]
+    dict lappend groups [[$iterm getNet] getName] [list $inst_name/CLK {*}[inst_centre $inst]]
+  }
+  set splits {}
+  dict for {net_name loads} $groups {
+    set cx 0.0
+    set cy 0.0
+    foreach load $loads {
+      set cx [expr {$cx + [lindex $load 1]}]
+      set cy [expr {$cy + [lindex $load 2]}]
+    }
+    lappend splits [list $net_name [lmap load $loads {lindex $load 0}] \
+                      [expr {$cx / [llength $loads] / $dbu}] [expr {$cy / [llength $loads] / $dbu}]]
+  }
+  return $splits
+}
+
+proc apply_clock_edits {splits moves {buffer_cell ""} {prefix clock_split}} {
+  set block [ord::get_db_block]
+  if {$buffer_cell eq ""} {
+    set buffer_cell $::clock_buffer
+  }
   foreach split $splits {
     lassign $split net_name loads x y
     set net [$block findNet $net_name]
-    set name clock_split_[incr ::clock_split_count]
+    set name ${prefix}_[incr ::clock_split_count]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name ${prefix}_[incr ::clock_split_count]
+    }
     puts [format "closure: %s drives %d loads of %s from (%.1f, %.1f)" $name [llength $loads] $net_name $x $y]
-    insert_buffer -buffer_cell $::clock_buffer -net [get_nets $net_name] \
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] \
       -load_pins [lmap pin $loads {get_pins $pin}] \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
     set new_net [[$block findITerm [lindex $loads 0]] getNet]
@@ -354,8 +477,18 @@ if {$port_moves_on} {
     port_register_moves 1
   }
 }
-if {$clock_splits_on || $port_moves_on} {
-  puts "closure: [llength $splits] clock buffers inserted, [llength $moves] port registers moved, [dict size $clock_touched] clock nets to route again"
+set delays {}
+if {$capture_delays_on} {
+  set delays [capture_delays $setup_margin]
+  if {[llength $delays]} {
+    apply_clock_edits $delays {} $capture_delay_buffer capture_delay
+    estimate_parasitics -placement
+    extract_corners $results_dir/closure_clock.spef
+  }
+  puts "closure: [llength $delays] capture delay buffers inserted"
+}
+if {$clock_splits_on || $port_moves_on || $capture_delays_on} {
+  puts "closure: [llength $splits] clock buffers inserted, [llength $moves] port registers moved, [llength $delays] capture delays, [dict size $clock_touched] clock nets to route again"
   report_figures clock
 }
 
