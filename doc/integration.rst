@@ -423,18 +423,33 @@ the variant ``eco`` with the ECO SDC.
    make views REVISION=eco
    make check-views REVISION=eco
 
-The base revision's views were written from run closure6's last round,
-which is not signed off (section 7.3), and ``make check-views`` passed on
-them (205 checks, none failed). Their clock insertion from the ports,
-earliest to latest, is listed below in ps. No view of the ECO revision
-exists. The port timing tables of section 6 are those of run full1.
+The base revision's views were written from run closure7's final round
+(the fourth, with capture delays), and ``make check-views`` passed on them
+(205 checks of the views and flat timing, and both read-back sessions). Their clock insertion from the ports, earliest
+to latest, is listed below in ps, beside run closure6's. The port timing
+tables of section 6 are those of run full1.
+
+====== ================= ================= =================
+Corner ``clk``           ``lite_clk``      ``clk``, closure6
+====== ================= ================= =================
+SS     272.2 to 381.4    314.0 to 361.8    274.9 to 383.4
+TT     212.0 to 298.8    239.4 to 276.8    214.1 to 300.2
+FF     177.1 to 250.9    197.5 to 229.4    178.9 to 252.0
+====== ================= ================= =================
+
+The ECO revision's views were written from run eco3 with the ECO SDC, and
+``make check-views REVISION=eco`` passed on them in the same way (205
+checks and both read-back sessions; 86,700 instances in the netlist).
+Their clock insertion, earliest to latest in ps, is listed below; the
+ECO leaves the tree as it is, and its figures differ from the base's by
+the extraction of the nets around the tree.
 
 ====== ================= =================
 Corner ``clk``           ``lite_clk``
 ====== ================= =================
-SS     274.9 to 383.4    314.0 to 361.7
-TT     214.1 to 300.2    239.4 to 276.7
-FF     178.9 to 252.0    197.5 to 229.4
+SS     274.4 to 384.2    314.0 to 361.4
+TT     213.8 to 300.9    239.4 to 276.4
+FF     178.7 to 252.6    197.6 to 229.0
 ====== ================= =================
 
 7.3 Known misses

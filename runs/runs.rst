@@ -20,7 +20,7 @@ area; cts6 is its adopted p99 variant and cts7 its cts7a variant.
 closure1 row and the first closure2 row are the closure stage's own
 estimates after repair, before the changed nets were routed; the second
 closure2 row is the stage's own extraction of its routed result, hold at FF
-(no mode set, DRC the router's count). The closure3 to closure5 rows are
+(no mode set, DRC the router's count). The closure3 to closure7 and eco rows are
 the same kinds of figure for the later closure rounds; a sign-off row gives
 the sign-off's setup at SS and hold at FF in func mode, with the router's
 DRC count.
@@ -74,6 +74,18 @@ closure6 routed,    func   -1.9     -1.9     +5.2   none      0    not read
          sign-off
 eco2     repair,    none   +10.8    0.0      +2.0   none      none not read
          not routed
+closure7 routed,    none   -25.0    -41.1    +4.5   none      0    not read
+         extracted
+closure7 routed,    none   +8.3     0.0      +4.3   none      0    not read
+         extracted
+closure7 routed,    func   +8.3     0.0      +4.3   none      0    not read
+         sign-off
+eco3     repair,    none   +10.2    0.0      +2.0   none      none not read
+         not routed
+eco3     routed,    none   -35.0    -61.3    +0.2   none      0    not read
+         extracted
+eco3     routed,    func   ECO_ROW
+         sign-off
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -126,3 +138,9 @@ Each decisive run has a record in this folder.
   stopped.
 - ``closure6.rst``: the four closure rounds again from run full2 with the
   router's patches kept, and the routing check of the second round.
+- ``closure7.rst``: the four rounds again with the held nets' patches, the
+  fourth round without capture delays (first closure7 row), with 20 ps of
+  margin, and with capture delays (second closure7 row), and the full
+  sign-off of the last.
+- ``eco3.rst``: the ECO revision on run closure7's final database, routed,
+  with its full sign-off.

@@ -10,17 +10,17 @@ ucm_slice,bench_node_steps_per_cycle,5.026
 ucm_slice,bench_traffic_end_ns,48342.6
 ucm_slice,bench_traffic_start_ns,40415.8
 ucm_slice,bench_walk_pipes,6
-ucm_slice,cell_area_um2,11641.5
+ucm_slice,cell_area_um2,11644.3
 ucm_slice,core_area_um2,77748.7
 ucm_slice,die_area_um2,80243.7
 ucm_slice,excepted_endpoints,8
 ucm_slice,exceptions,6
-ucm_slice,hold_slack_ns,0.005204
+ucm_slice,hold_slack_ns,0.004267
 ucm_slice,max_delays_ns,1.06667
 ucm_slice,node_steps_per_pipe,0.837667
 ucm_slice,period_ns,1.06667
-ucm_slice,power_mw,79.5036
-ucm_slice,setup_slack_ns,-0.001864
+ucm_slice,power_mw,79.5164
+ucm_slice,setup_slack_ns,0.008274
 ucm_slice,synth_cells,70053
 ucm_slice,timed_endpoints,51990
-ucm_slice,wire_length_um,834654
+ucm_slice,wire_length_um,834841

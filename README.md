@@ -193,11 +193,16 @@ and the untouched routed nets held as fixed special wires),
 fill, the database, then extraction and figures). The flow's final report
 and GDS then run on the last round's `6_1_fill.odb`. Each routed net keeps
 its own wire through the repair session's extractions, since extraction
-drops the router's patches. `make closure-stage CLOSURE_ROUTE=0` stops
+drops the router's patches, and each held net carries its patches as
+special wires, so that the router keeps its new wires clear of them. The
+fourth round first delays the capture clock of flip-flops short of setup
+whose own paths have room (capture delays, one `BUFx4` per leaf net; the
+end unit's `end_pointer` registers). `make closure-stage CLOSURE_ROUTE=0` stops
 after repair and the change count, and `make closure-fails` shows the
 stage refusing a missing database and a broken cap. A round's detailed
 routing took 6 to 30 minutes on 14 threads at 12 to 26 GB (runs closure2
-to closure6). `CLOSURE_CORES` sets its threads (8 by default; the runs
+to closure7), and the ECO's about 45 minutes on 8 threads at 27 GB (run
+eco3), so no other large job should run beside an ECO routing. `CLOSURE_CORES` sets its threads (8 by default; the runs
 used 14).
 Detailed routing runs on 14 threads
 (`ROUTE_CORES`), the other stages on 8. The routed picture comes from `$PYTHON_EXE scripts/gds_picture.py GDS PNG`.
