@@ -382,7 +382,10 @@ SDC reads the base SDC and changes only the hold uncertainty and the
 transition limit, so port budgets, drivers, loads, derates and exceptions
 are the same in both revisions. The 90 ps limit is set on data paths, but
 with propagated clocks the timer applies it to every pin of the clock tree
-as well, which the ECO revision cannot repair (section 7.3).
+as well, and the ECO revision may not change the tree. In run eco3's
+sign-off with the ECO SDC, none of the 30 pins over 90 ps at SS is a
+pin of the clock tree: the base revision's clock splits keep the tree
+under 90 ps.
 
 The ECO revision's sign-off compares its final layout with the base
 revision's. Its logic may differ only by sizes, buffers, inverter pairs,
@@ -397,8 +400,9 @@ alone. It checks the ECO revision's grid and static IR drop afresh.
 The count of changed cells leaves out taps, fill and decap cells, since
 the stage removes the fill and decap cells before its repair and places
 them again afterwards, and taps are not touched. The base count is that
-of the base revision's routed standard cells. Run full1, before the
-closure stage, had 90,832.
+of the base revision's routed standard cells: 85,009 in run closure7, so
+the ECO may change up to 3,400 (run eco3 changed 1,782). Run full1, before
+the closure stage, had 90,832.
 
 For integration, the abstract's pins, outline and M7 feedthrough bands,
 the clocks, the resets and the port budgets are the same in both
@@ -455,40 +459,28 @@ FF     178.7 to 252.6    197.6 to 229.0
 7.3 Known misses
 ----------------
 
-Neither revision is signed off. The misses known at hand-off are listed
-below with the run that measured them. The base revision's database is
-the last round of run closure6; run closure3, its second round without
-the router's patches, went through the full sign-off.
+The base revision is signed off: run closure7's final database gave
+SIGNOFF PASS. The ECO revision (run eco3) is not: ECO_VERDICT_LINE The
+misses known at hand-off are listed below with the run that measured
+them.
 
 =============================== ============================================ ================
 Miss                            Figure                                       Run
 =============================== ============================================ ================
-setup at SS (func)              -1.9 ps at 1 endpoint in the stage's own     closure6
-                                extraction (``u_end.end_context[1]`` to
-                                ``end_pointer[13]``); -16.5 ps at 17
-                                endpoints in run closure3's sign-off
-hold at FF                      met in run closure6 (+5.2 ps); -6.1 ps at    closure6,
-                                1 endpoint in run closure3's sign-off        closure3
-router patches                  lost to extraction in run closure3 (29,771   closure3,
-                                M2 min-area and 45,603 V1 enclosure          closure6
-                                misses); kept in run closure6, whose second
-                                round still has 493 spacing and end-of-line
-                                misses beside held nets in the routing check
-GDS wire ends                   11 M2 segment ends missing from the GDS      closure3
-                                (lvs and drc); the result session draws
-                                such segments again
-clock skew at SS                102.2 ps against 40 ps                       closure6
-clock insertion at SS           latest 433.8 ps, mean 371.4 ps, against      closure6
-                                about 300 ps
+ECO setup at SS (func)          -35.0 ps at 5 endpoints (``u_end.end_context eco3
+                                [0]`` to ``end_continue``)
+ECO max transition (90 ps)      30 pins of 9 data nets over 90 ps at SS,     eco3
+                                worst 121.8 ps at ``place46167/A``
+clock skew at SS                103.0 ps against 40 ps (ECO 103.6 ps)        closure7, eco3
+clock insertion at SS           latest 431.7 ps against about 300 ps (ECO    closure7, eco3
+                                434.7 ps)
 skew between the clock ports    ``lite_clk`` -36.4 to +4.7 ps from ``clk``,  full1, views
-                                against 20 ps both ways (section 6.5)
-ECO revision                    repaired at the stage's estimate only        eco2
-                                (2.10% of the cells); its routing was
-                                stopped for memory, not signed off
+                                against 20 ps both ways (section 6.5), not
+                                computed again from the new views
 =============================== ============================================ ================
 
-Clock-pin slew and max transition pass in run closure3's sign-off, port
-registers lie within 33.2 ps of the ``clk`` mean in run closure6 (53.3 ps
-allowed), and no clock net of the tree that the ECO revision keeps is over
-90 ps at SS. The ECO candidate count of design review R9 is 214 against
-1,000 (run closure3).
+Hold passes at every corner in both revisions (+4.3 ps at FF in the base
+with 5 ps of uncertainty; the ECO revision with 10 ps). Port registers
+lie within 31.9 ps (base) and 32.8 ps (ECO) of the ``clk`` mean, against
+53.3 ps allowed. The ECO candidate count of design review R9 is 188
+against 1,000 (run closure7).

@@ -56,3 +56,34 @@ walk loop's setup.
 2,898 nets on changed cells and 3,883 nets over changed cells were routed
 again, with every other net held (82,599 nets as special wires with their
 patches).
+The routing session took 75 minutes on eight threads and peaked at
+29.2 GB; its first pass left 13,207 violations, and it ended with 0. The
+base revision's sign-off ran beside it, and was stopped and started again
+once when the two left 2 GB of memory free.
+
+4. Routed result
+================
+
+The stage's own extraction of the routed result:
+
+.. code-block:: text
+
+   closure: after  setup WNS   -35.0 ps, TNS     -61.3 ps, 5 endpoints at SS
+   closure: after  hold WNS    11.6 ps at SS,     0.2 ps at FF, 0 endpoints
+   closure: after  30 slew misses, 9 data nets over 90 ps at SS
+   closure: after  hold endpoints at FF, 129 under 5 ps, 545 under 10 ps
+
+Hold with 10 ps of uncertainty holds from the estimate (+2.0 ps) to the
+routed result (+0.2 ps). Setup does not: the worst path runs from
+``u_end.end_context[0]`` to ``end_continue``, the end unit's paths that the
+base revision closed with capture delays at +8.3 ps. The ECO keeps 10 ps
+of setup margin, as the base's last round does, so its repair worked on
+these paths, which met setup by less than the margin, and their long
+nets came out slower routed than estimated, as in every base round
+before the capture delays. The slew misses lie on the same unit's select
+nets (``place46167`` and the ``B1`` inputs of the ``end_pointer`` muxes,
+up to 121.8 ps), which were routed again around the changed cells. The
+ECO revision may not edit the clock tree, so the capture delays are not
+open to it. What would be tried next: the ECO with no setup margin, so
+that its repair leaves paths that meet setup alone, and fewer nets over
+changed cells routed again; neither was run.

@@ -7,9 +7,9 @@ the category and action of the deepest matching rule, or a continuation
 pointer into the chip's DRAM trie. It is one flat level in ASAP7 at
 937.5 MHz, with 12 SRAM macros and six walk pipes.
 
-![Routed layout of run closure6](runs/closure6_routed.png)
+![Routed layout of run closure7](runs/closure7_routed.png)
 
-Routed layout of run closure6, the base revision's last closure round,
+Routed layout of run closure7, the base revision's final closure round,
 drawn from its GDS by `scripts/gds_picture.py` with only the top cell's own
 shapes: M2 blue (mostly the rails of the standard-cell rows), M3 green, M4
 orange, M5 red, M6 purple and M7 cyan. The white areas striped by the M4
@@ -23,105 +23,112 @@ bands hold no shape of the slice.
 The table below gives each target of the specification against its measured
 figure for the base revision and the ECO revision, and the run that gave
 it. The base revision's database is the fourth and last closure round of
-run closure6 (`runs/closure6.rst`, stage scripts of commit 1134850), signed
-off by `signoff run` with `--record` (SIGNOFF OPEN, not signed off);
-figures marked closure6 come from that sign-off or from the project's own
-checks of the same database. Figures marked closure3 are from the full
-sign-off of run closure3, the same second round without the router's
-patches (`runs/closure3.rst`). Rows that name run full2 are from the
-flow's own routed database before the closure stage (`runs/full2.rst`).
-The ECO revision has not been routed or signed off: its figures are the
-stage's estimate after repair on run closure6's third round (run eco2,
-`runs/eco1.rst`).
+run closure7 (`runs/closure7.rst`, stage scripts of commit 7d0923c), and
+its full sign-off with `--record` gave SIGNOFF PASS (28 checks passed, none open); figures marked
+closure7 come from that sign-off or from the project's own checks of the
+same database. The ECO revision's database is run eco3 (`runs/eco3.rst`,
+the ECO stage of commit 7d0923c on run closure7's database), and its full
+sign-off with `--record` gave ECO_VERDICT; figures marked eco3 come from
+it, from the stage's own extraction or from the project's own checks.
+Rows that name run full2 are from the flow's own routed database before
+the closure stage (`runs/full2.rst`).
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | not run | bench `workload`, closure6 signoff gatesim |
-| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | not run | bench `longpath`, closure6 |
-| Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request | not run | bench `workload` |
+| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | ECO_RATE | bench `workload`, closure7 and eco3 signoff gatesim |
+| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | ECO_LONGPATH | bench `longpath`, closure7, eco3 |
+| Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request | same RTL | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | same RTL | bench `latency` |
-| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 84,987 standard cells routed (closure6; taps and fill left out) | 1,657 cells inserted at the estimate (eco2) | place2, closure6 |
+| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 85,009 standard cells routed (taps and fill left out) | 86,688 standard cells routed | place2, closure7, eco3 |
 | Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | same RTL | synth_pipes |
-| Core clock 937.5 MHz at SS | WNS 0 in both modes | func -1.9 ps at 1 endpoint (`u_end.end_context[1]` to `end_pointer[13]`), shift met (closure3: -16.5 ps at 17 endpoints) | +10.8 ps at the estimate, not routed | closure6 signoff slack |
-| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | met at every corner in both modes (closure3: -6.1 ps at FF at 1 endpoint) | +2.0 ps at FF with 10 ps of uncertainty, at the estimate | closure6 signoff slack |
-| Max transition | 120 ps (90 ps on data nets in the ECO revision) | passes at every corner, 2 data nets over 90 ps at SS | no data net over 90 ps at SS, at the estimate | closure6 signoff electrical |
-| Clock slew and port skew | signoff's clock limits | pass; port registers at most 33.2 ps from the `clk` mean (53.3 ps allowed) | frozen tree | closure6 signoff clocks, `scripts/clock_targets.tcl` |
-| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same SDC budgets | closure6 signoff |
-| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | closure6, `make check-floorplan-final` |
-| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | frozen | closure6, `scripts/check_layout.py` |
-| SLVT cells | under 28% | 7.92% | not measured | closure6, `scripts/check_layout.py` |
-| Hold buffers | under 10% of cell area | 2.11% of standard-cell area | not measured | closure6, `scripts/check_layout.py` |
-| Clock skew and insertion at SS | under 40 ps, about 300 ps | 102.2 ps, latest 433.8 ps, mean 371.4 ps | frozen tree | closure6, `scripts/clock_targets.tcl` |
-| ECO candidates (review R9) | under 1,000 | 2 data nets over 90 ps, no clock net, no hold endpoint under 5 ps and 190 under 10 ps at FF, 192 in all (closure3: 214) | | closure6, `scripts/eco_candidates.tcl` |
-| ECO changes | at most 4% of standard cells | | 1,788 cells (2.10% of 84,972; 1,657 inserted, 131 resized, 37 moved, none removed) at the estimate (eco2); 1,817 (2.14%) on closure4 (eco1) | eco1, eco2 |
-| Routing and DRC | no overflow, no DRC | the router's own count is 0 in every round; closure3's sign-off failed routing and drc because extraction had removed every router patch (29,771 M2 min-area and 45,603 V1 enclosure misses); closure6 keeps the patches, and its sign-off finds 556 corner-spacing and end-of-line misses in routing and 98 spacing misses in drc, beside held nets whose patches the router did not see; with the held patches of commit 01c53f8 a second round caused none of its own (patch_check: all 373 misses come from the first round, which ran without them), and the rounds must run again | not run | closure3, closure6 signoff routing, drc |
-| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | not run | closure6 signoff power |
-| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | grid frozen | closure6 signoff ir |
-| LVS | clean | the GDS holds every database shape, but one short (`_032028_` to `net45300`) between a rerouted and a held net (closure3: 11 GDS wire ends missing); metal traced to the cells' pins, since the kit has no device deck | not run | closure6 signoff lvs |
-| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | not run | closure6 signoff |
-| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; chains and floorplan checked and shift simulation passes on the final netlist | not run | closure6, `make check-floorplan-final netlist-scan-shift` |
+| Core clock 937.5 MHz at SS | WNS 0 in both modes | met in both modes, +8.3 ps in func (shift +662.2 ps) | -35.0 ps at 5 endpoints in func (`u_end.end_context[0]` to `end_continue`); open | closure7, eco3 signoff slack |
+| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | met at every corner in both modes, +4.3 ps at FF | met at every corner in both modes with 10 ps | closure7, eco3 signoff slack |
+| Max transition | 120 ps (90 ps on data nets in the ECO revision) | passes at every corner; 4 data nets over 90 ps at SS | 30 pins of 9 data nets over 90 ps at SS (worst 121.8 ps at `place46167/A`), 10 at TT, 9 at FF; open | closure7, eco3 signoff electrical |
+| Clock slew and port skew | signoff's clock limits | pass; port registers at most 31.9 ps from the `clk` mean (53.3 ps allowed) | tree frozen (frozen check passes); port registers at most 32.8 ps from the `clk` mean | closure7, eco3 signoff clocks, `scripts/clock_targets.tcl` |
+| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same budgets; ECO_SDCRES | closure7, eco3 signoff |
+| Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | closure7, `make check-floorplan-final` |
+| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | 1,838 tracks free, nothing in the bands | closure7, eco3, `scripts/check_layout.py` |
+| SLVT cells | under 28% | 7.88% | 7.96% | closure7, eco3, `scripts/check_layout.py` |
+| Hold buffers | under 10% of cell area | 2.12% of standard-cell area | met at every corner in both modes with 10 psBUF | closure7, eco3, `scripts/check_layout.py` |
+| Clock skew and insertion at SS | under 40 ps, about 300 ps | 103.0 ps, latest 431.7 ps | frozen tree | closure7, `scripts/clock_targets.tcl` |
+| ECO candidates (review R9) | under 1,000 | 188 (data nets over 90 ps and hold endpoints under 10 ps at FF) | | closure7, `scripts/eco_candidates.tcl` |
+| ECO changes | at most 4% of standard cells | | 1,782 cells (2.10% of 85,009; 1,679 inserted, 103 resized, 33 moved, none removed); the sign-off's frozen check and change goal | eco3 |
+| Routing and DRC | no overflow, no DRC | routing passes (held nets carry their patches); drc passes (no marker outside the 14 rules that stock blocks break too) | ECO_ROUTING | closure7, eco3 signoff routing, drc |
+| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | ECO_POWER | closure7, eco3 signoff power |
+| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | ECO_IR | closure7, eco3 signoff ir |
+| LVS | clean | passes; metal traced to the cells' pins, since the kit has no device deck | passes | closure7, eco3 signoff lvs |
+| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | equiv passes | closure7, eco3 signoff |
+| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; chains and floorplan checked and shift simulation passes on the final netlist | chains and floorplan checked, shift simulation passes on the final netlist | closure7, eco3, `make check-floorplan-final netlist-scan-shift` |
 | Coverage | 90% of lines and branches | 100% lines, 99.76% branches | same RTL | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85.0%) | same RTL | closure6 signoff mutants |
-| Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles | not run | closure6, `make netlist-four-state` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85.0%) | same RTL | closure7 signoff mutants |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles (the first netlist run timed out at 300 s under load; run again alone, 146 s) | passes on the final netlist (150 s) | closure7, eco3, `make netlist-four-state` |
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not declared.
+The base revision is signed off: run closure7's final database gave
+SIGNOFF PASS with `--record` (28 checks passed, none open), and the
+project's own checks pass on it apart from clock skew and insertion
+against the plan's budget, which stay listed. ECO_STATUS Release 1.0 is
+not declared, since the ECO revision is not signed off and its misses
+have had one routed attempt (run eco3); `signoff run --release` has not
+been run. The figures of this README come from commit 7d0923c's stage
+scripts (runs closure7 and eco3).
 
 The base revision's closure stage runs in four rounds on the flow's routed
 database (`make closure`). The first splits clock nets whose far loads
 pass 85 ps at SS and moves a late port register; the second repairs with
 every clock net extracted and moves the port register that the routed
-tree left late; the third and fourth change no clock net, time the nets
-they change with wire estimates scaled by 1.25 and keep 10 ps of setup
-margin. Each round routes only the nets it touched and the nets over its
-changed cells, while every other routed net is held as fixed special
-wires. Run closure6 ran all four from run full2 in 2 h 8 min on 14
-routing threads.
+tree left late; the third changes no clock net, times the nets it changes
+with wire estimates scaled by 1.25 and keeps 10 ps of setup margin; the
+fourth does the same after delaying the capture clock of flip-flops short
+of setup whose own paths have room (the end unit's `end_pointer`
+registers, whose launching `end_context` registers are timed late over a
+separate branch of the tree). Each round routes only the nets it touched
+and the nets over its changed cells, while every other routed net is held
+as fixed special wires with its router patches. Run closure7 ran the four
+rounds from run full2 (1 h 37 min for the first three, 27 min for the
+fourth and 16 min for the final report and GDS). Its fourth round without
+capture delays had missed setup by 25.0 ps, and with 20 ps of margin by
+11.0 ps, on the same paths; with the delays it routed at +8.3 ps
+(`runs/closure7.rst`).
 
-Run closure6's last round was signed off with `--record`: SIGNOFF OPEN,
-24 checks passed, and slack, routing, drc and lvs open under their pending
-rows (`runs/closure6.rst`). Hold, slew, clocks, IR drop, power, mutants,
-equivalence and the workload on the final netlist pass. Setup misses by
-1.9 ps at one endpoint, on the end unit's long net that each round has
-buffered again and that the routed wires keep slower than the estimate.
-The router's patches are kept, where run closure3 had lost them, but the
-held nets' special wires did not carry their patches, so routing shows
-556 spacing and end-of-line misses, drc 98 and lvs one short beside held
-nets. The repair session now adds the held patches (commit 01c53f8); a
-second round with it caused none of its own (variant `patch_check`:
-all 373 of its misses name a net that the first round routed again
-without them), so the four rounds must run again with it.
-
-The ECO revision's stage repaired run closure6's third round (run eco2,
-2.10% of the cells at its estimate), and its routing was stopped by the
-machine's out-of-memory killer beside the base's sign-off; no ECO
-database, view or sign-off exists.
+The ECO revision (run eco3, `runs/eco3.rst`) ran on run closure7's final
+database: 1,782 changed cells (2.10%), mostly hold buffers for the 10 ps
+uncertainty, then 6,781 nets routed again in 75 minutes on eight threads
+at 29 GB. Its own extraction reads setup -35.0 ps at 5 endpoints (the end
+unit's paths again, which its 10 ps setup margin made it buffer again),
+hold +0.2 ps at FF and 30 pins of 9 data nets over 90 ps at SS.
 
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and generated cases; the
-  testbench with coverage and mutants in CI; the four-state simulation;
-  constraints for both modes; the flow from synthesis to GDS with the
-  designed floorplan, pins, M7 bands, grid, scan and clock tree; the
-  closure stage's repair, held-wire routing and result sessions; electrical
-  and clock checks of the base revision in the sign-off (run closure6);
-  the sustained-workload rate on the final netlist; the ECO candidate
-  count of review R9 (192 against 1,000); the hand-off views target and
-  its checks, which pass on the base revision's views of run closure6.
-- Open, in `signoff/pending`: setup of the base revision (-1.9 ps at one
-  endpoint in run closure6's sign-off), its routing, drc and lvs
-  (patches beside held nets), clock skew (102.2 ps) and insertion
-  (433.8 ps) against the plan's budget, the clock-port skew that run
-  full1's views allow, and the ECO revision with its views, sign-off and
-  release.
-- Weaknesses found and not yet acted on: the end unit's driver and load
-  stand 59 um apart, and repair cannot close that path reliably; the
-  closure rounds' scripts must not be edited while a round runs, since the
-  flow reads a script as it goes (one round was lost to it); `make signoff`
-  with both revisions has not been run or timed from a clean checkout
-  (about 3 h 10 min to GDS, 2 h 10 min for the four closure rounds,
-  40 minutes for the ECO and about an hour of sign-off for each revision,
-  so about 8 hours); a CI trial takes 25 to 38 minutes, not 20.
+  testbench with coverage and mutants in CI; the four-state simulation on
+  the RTL; constraints for both modes; the flow from synthesis to GDS with
+  the designed floorplan, pins, M7 bands, grid, scan and clock tree; the
+  closure stage with held patches and capture delays; the base revision, signed off with SIGNOFF PASS (run closure7, 28 checks); the ECO
+  stage's routed database with frozen logic, pins, outline and clock tree
+  (the sign-off's frozen check), lvs and equivalence; the hand-off views of
+  both revisions, built and checked (`make views-revisions`); the
+  sustained-workload rate on both final netlists; the ECO candidate count
+  of review R9 (188 against 1,000).
+- Open, in `signoff/pending`: the ECO revision's setup and 90 ps
+  transition (run eco3), clock skew (103.0 ps) and insertion (431.7 ps)
+  against the plan's budget, and the clock-port skew that run full1's
+  views allow (not computed again from the new views).
+- Weaknesses found and not yet acted on: the end unit's registers stand
+  beside the result unit, far from the groups' pointer logic; the capture
+  delays work round that in the base revision, and the ECO revision, which
+  may not touch the tree, lost setup on the same paths; the ECO keeps
+  10 ps of setup margin, which made it rework paths that already met
+  setup; the hold-buffer share reads 2.12% in both revisions although the
+  ECO inserted 1,679 cells, mostly for hold, and how the check counts them
+  was not examined; the closure rounds' scripts must not be edited while a
+  round runs (runs here use a separate work tree); `make signoff` with
+  both revisions has not been run or timed from a clean checkout (about
+  3 h 10 min to GDS, 2 h 20 min for the four closure rounds, about 1 h
+  40 min for the ECO with its report and GDS, and about an hour of
+  sign-off for each revision, so about 9 hours, over the eight that the
+  ECO issue asks); a CI trial takes 25 to 38 minutes, not 20 (31 minutes
+  for the trial of commit 760b28c, niced beside two sign-offs).
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
