@@ -460,7 +460,7 @@ FF     178.7 to 252.6    197.6 to 229.0
 ----------------
 
 The base revision is signed off: run closure7's final database gave
-SIGNOFF PASS. The ECO revision (run eco3) is not: ECO_VERDICT_LINE The
+SIGNOFF PASS. The ECO revision (run eco3) is not: it misses setup at SS and the 90 ps limit on some data nets, both open, and its full sign-off had not finished when these figures were committed: 24 checks had passed (among them frozen, lvs, equiv, rtl, routing, gatesim, clocks, ir and power), slack and electrical were open under their pending rows, and drc and mutants were still running. The
 misses known at hand-off are listed below with the run that measured
 them.
 

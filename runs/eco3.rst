@@ -87,3 +87,54 @@ ECO revision may not edit the clock tree, so the capture delays are not
 open to it. What would be tried next: the ECO with no setup margin, so
 that its repair leaves paths that meet setup alone, and fewer nets over
 changed cells routed again; neither was run.
+
+5. Sign-off
+===========
+
+``signoff run build/lead/s12/ucm_slice_eco.toml -j 4 --record`` (the
+project's ``signoff/ucm_slice_eco.toml`` with its paths under
+``build/full2``) read the ECO's final database and GDS, with pending rows
+for its slack and electrical checks written before the run from the
+stage's figures above. It had not finished when this record was
+committed (drc and mutants were still running, after 69 minutes); the
+checks that had ended:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 30 pins over; worst place46167/A 0.1218 ns (at most 0.09)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.035018 ns (at least 0), u_walk_core.u_end.end_context[0]$_DFFE_PP_/QN
+           to u_walk_core.u_end.end_continue$_DFFE_PP_/D; 5 of 25881 endpoints miss, by 0.06132 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+
+In all, 24 checks had passed, among them ir, power, sdc, constrained,
+exceptions, crossings, coverage and bench besides those above. Hold
+passes at every corner in both modes with the ECO's 10 ps. None of the
+30 pins over 90 ps is a pin of the frozen clock tree. The workload on the
+ECO's final netlist gives 5.026 node steps per cycle (4.950 with long
+paths), as on the base's.
+
+6. Own checks and views
+=======================
+
+``make check-layout clock-targets eco-candidates check-floorplan-final
+netlist-scan-shift netlist-four-state WORK=build/full2 CHECK_VARIANT=eco``:
+chains and floorplan pass, the scan shift simulation of all eight chains
+and the four-state simulation (150 s) pass on the final netlist, SLVT is
+7.96%, hold buffers 2.12% of the standard-cell area, 1,838 M7 tracks in
+the bands free, port registers within 32.8 ps of the ``clk`` mean, and 144
+ECO candidates are left. Clock skew (103.6 ps) and insertion (434.7 ps)
+miss the plan, as in the base. The hold-buffer share is the same 2.12% as
+the base's although the ECO inserted 1,679 cells, mostly for hold; how
+``scripts/check_layout.py`` counts the ECO's buffers was not examined.
+
+``make views REVISION=eco`` and ``make check-views REVISION=eco`` built
+and passed on the ECO's views (205 checks and both read-back sessions,
+86,700 instances in the netlist).

@@ -84,7 +84,7 @@ eco3     repair,    none   +10.2    0.0      +2.0   none      none not read
          not routed
 eco3     routed,    none   -35.0    -61.3    +0.2   none      0    not read
          extracted
-eco3     routed,    func   ECO_ROW
+eco3     routed,    func   -35.0    -61.3    met    none      0    not read
          sign-off
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 

@@ -28,15 +28,15 @@ its full sign-off with `--record` gave SIGNOFF PASS (28 checks passed, none open
 closure7 come from that sign-off or from the project's own checks of the
 same database. The ECO revision's database is run eco3 (`runs/eco3.rst`,
 the ECO stage of commit 7d0923c on run closure7's database), and its full
-sign-off with `--record` gave ECO_VERDICT; figures marked eco3 come from
+sign-off with `--record` gave had not finished when these figures were committed: 24 checks had passed (among them frozen, lvs, equiv, rtl, routing, gatesim, clocks, ir and power), slack and electrical were open under their pending rows, and drc and mutants were still running; figures marked eco3 come from
 it, from the stage's own extraction or from the project's own checks.
 Rows that name run full2 are from the flow's own routed database before
 the closure stage (`runs/full2.rst`).
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | ECO_RATE | bench `workload`, closure7 and eco3 signoff gatesim |
-| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | ECO_LONGPATH | bench `longpath`, closure7, eco3 |
+| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | 5.026 per cycle, 0.838 per pipe, on the final netlist from four starts | bench `workload`, closure7 and eco3 signoff gatesim |
+| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | 4.95 per cycle, 0.825 per pipe (final netlist) | bench `longpath`, closure7, eco3 |
 | Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request | same RTL | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | same RTL | bench `latency` |
 | Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 85,009 standard cells routed (taps and fill left out) | 86,688 standard cells routed | place2, closure7, eco3 |
@@ -45,7 +45,7 @@ the closure stage (`runs/full2.rst`).
 | Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | met at every corner in both modes, +4.3 ps at FF | met at every corner in both modes with 10 ps | closure7, eco3 signoff slack |
 | Max transition | 120 ps (90 ps on data nets in the ECO revision) | passes at every corner; 4 data nets over 90 ps at SS | 30 pins of 9 data nets over 90 ps at SS (worst 121.8 ps at `place46167/A`), 10 at TT, 9 at FF; open | closure7, eco3 signoff electrical |
 | Clock slew and port skew | signoff's clock limits | pass; port registers at most 31.9 ps from the `clk` mean (53.3 ps allowed) | tree frozen (frozen check passes); port registers at most 32.8 ps from the `clk` mean | closure7, eco3 signoff clocks, `scripts/clock_targets.tcl` |
-| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same budgets; ECO_SDCRES | closure7, eco3 signoff |
+| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same budgets; sdc and constrained pass | closure7, eco3 signoff |
 | Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | closure7, `make check-floorplan-final` |
 | M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | 1,838 tracks free, nothing in the bands | closure7, eco3, `scripts/check_layout.py` |
 | SLVT cells | under 28% | 7.88% | 7.96% | closure7, eco3, `scripts/check_layout.py` |
@@ -53,9 +53,9 @@ the closure stage (`runs/full2.rst`).
 | Clock skew and insertion at SS | under 40 ps, about 300 ps | 103.0 ps, latest 431.7 ps | frozen tree | closure7, `scripts/clock_targets.tcl` |
 | ECO candidates (review R9) | under 1,000 | 188 (data nets over 90 ps and hold endpoints under 10 ps at FF) | | closure7, `scripts/eco_candidates.tcl` |
 | ECO changes | at most 4% of standard cells | | 1,782 cells (2.10% of 85,009; 1,679 inserted, 103 resized, 33 moved, none removed); the sign-off's frozen check and change goal | eco3 |
-| Routing and DRC | no overflow, no DRC | routing passes (held nets carry their patches); drc passes (no marker outside the 14 rules that stock blocks break too) | ECO_ROUTING | closure7, eco3 signoff routing, drc |
-| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | ECO_POWER | closure7, eco3 signoff power |
-| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | ECO_IR | closure7, eco3 signoff ir |
+| Routing and DRC | no overflow, no DRC | routing passes (held nets carry their patches); drc passes (no marker outside the 14 rules that stock blocks break too) | routing passes; drc not finished at this commit | closure7, eco3 signoff routing, drc |
+| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | power check passes; its figure was not read | closure7, eco3 signoff power |
+| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | ir passes; the figures were not read | closure7, eco3 signoff ir |
 | LVS | clean | passes; metal traced to the cells' pins, since the kit has no device deck | passes | closure7, eco3 signoff lvs |
 | Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | equiv passes | closure7, eco3 signoff |
 | Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; chains and floorplan checked and shift simulation passes on the final netlist | chains and floorplan checked, shift simulation passes on the final netlist | closure7, eco3, `make check-floorplan-final netlist-scan-shift` |
@@ -68,7 +68,7 @@ the closure stage (`runs/full2.rst`).
 The base revision is signed off: run closure7's final database gave
 SIGNOFF PASS with `--record` (28 checks passed, none open), and the
 project's own checks pass on it apart from clock skew and insertion
-against the plan's budget, which stay listed. ECO_STATUS Release 1.0 is
+against the plan's budget, which stay listed. The ECO revision is not signed off: run eco3 misses setup by 35.0 ps at 5 endpoints and leaves 30 pins over 90 ps, both open under pending rows, and its full sign-off had not finished when these figures were committed: 24 checks had passed (among them frozen, lvs, equiv, rtl, routing, gatesim, clocks, ir and power), slack and electrical were open under their pending rows, and drc and mutants were still running. Release 1.0 is
 not declared, since the ECO revision is not signed off and its misses
 have had one routed attempt (run eco3); `signoff run --release` has not
 been run. The figures of this README come from commit 7d0923c's stage
@@ -126,8 +126,8 @@ hold +0.2 ps at FF and 30 pins of 9 data nets over 90 ps at SS.
   both revisions has not been run or timed from a clean checkout (about
   3 h 10 min to GDS, 2 h 20 min for the four closure rounds, about 1 h
   40 min for the ECO with its report and GDS, and about an hour of
-  sign-off for each revision, so about 9 hours, over the eight that the
-  ECO issue asks); a CI trial takes 25 to 38 minutes, not 20 (31 minutes
+  sign-off for each revision, so about 9 hours, over the aim of well under
+  eight hours); a CI trial takes 25 to 38 minutes, not 20 (31 minutes
   for the trial of commit 760b28c, niced beside two sign-offs).
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
@@ -232,4 +232,6 @@ SDCs) from the variant `closure` (or `eco`) with a copy of its routed
 database to `build/views/REVISION`, and `make views-revisions` builds and
 checks both. `make check-views` reads them back, and `make
 check-views-fails` refuses broken copies. The integration notes, section
-6, describe the views and their figures for run full1.
+6, describe the views and their figures for run full1, and section 7.2
+the clock insertion of both revisions' views (runs closure7 and eco3,
+both built and checked).
