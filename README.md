@@ -68,7 +68,12 @@ the closure stage (`runs/full2.rst`).
 The base revision is signed off: run closure7's final database gave
 SIGNOFF PASS with `--record` (28 checks passed, none open), and the
 project's own checks pass on it apart from clock skew and insertion
-against the plan's budget, which stay listed. The ECO revision is not signed off: run eco3 misses setup by 35.0 ps at 5 endpoints and leaves 30 pins over 90 ps, both open under pending rows, and its full sign-off had not finished when these figures were committed: 24 checks had passed (among them frozen, lvs, equiv, rtl, routing, gatesim, clocks, ir and power), slack and electrical were open under their pending rows, and drc and mutants were still running. Release 1.0 is
+against the plan's budget, which stay listed. The signed-off database
+was not made by one `make signoff` from a clean checkout: the closure
+rounds ran on run full2's routed database kept in `build/`, the first
+three with the scripts of commit 2948128 (the same for those rounds as
+commit 7d0923c's) and the fourth with commit 7d0923c, and `signoff run`
+then read the result. The ECO revision is not signed off: run eco3 misses setup by 35.0 ps at 5 endpoints and leaves 30 pins over 90 ps, both open under pending rows, and its full sign-off had not finished when these figures were committed: 24 checks had passed (among them frozen, lvs, equiv, rtl, routing, gatesim, clocks, ir and power), slack and electrical were open under their pending rows, and drc and mutants were still running. Release 1.0 is
 not declared, since the ECO revision is not signed off and its misses
 have had one routed attempt (run eco3); `signoff run --release` has not
 been run. The figures of this README come from commit 7d0923c's stage
