@@ -467,8 +467,9 @@ them.
 =============================== ============================================ ================
 Miss                            Figure                                       Run
 =============================== ============================================ ================
-ECO setup at SS (func)          -35.0 ps at 5 endpoints (``u_end.end_context eco3
-                                [0]`` to ``end_continue``)
+ECO setup at SS (func)          -35.0 ps at 5 endpoints, from                eco3
+                                ``u_end.end_context[0]`` to
+                                ``end_continue``
 ECO max transition (90 ps)      30 pins of 9 data nets over 90 ps at SS,     eco3
                                 worst 121.8 ps at ``place46167/A``
 clock skew at SS                103.0 ps against 40 ps (ECO 103.6 ps)        closure7, eco3
