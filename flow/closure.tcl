@@ -12,6 +12,7 @@ set change_cap  $::env(CLOSURE_CHANGE_CAP)
 set clock_splits_on $::env(CLOSURE_CLOCK_SPLITS)
 set port_moves_on   $::env(CLOSURE_PORT_MOVES)
 set setup_margin    $::env(CLOSURE_SETUP_MARGIN)
+set hold_setup_margin $::env(CLOSURE_HOLD_SETUP_MARGIN)
 set hold_wires  $::env(CLOSURE_HOLD_WIRES)
 set capture_delays_on $::env(CLOSURE_CAPTURE_DELAYS)
 
@@ -529,9 +530,10 @@ repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 # Pin swapping and buffer removal are left out, since either would change a
 # net that the routing step below cannot find from the changed cells
 # The setup margin covers the change from the touched nets' placement
-# estimates to their routed wires
+# estimates to their routed wires; hold repair keeps its own setup margin
+# on the paths it buffers
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -skip_pin_swap -skip_buffer_removal -verbose
 
 foreach object [concat $frozen_nets $frozen_insts] {
   $object setDoNotTouch 0
