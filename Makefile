@@ -515,6 +515,9 @@ CLOSURE_SETUP_MARGIN ?= 0
 # Setup slack that hold repair keeps on the paths it buffers; the base
 # revision's rounds keep their setup margin
 CLOSURE_HOLD_SETUP_MARGIN ?= $(CLOSURE_SETUP_MARGIN)
+# Nets that meet 90 ps on paths with less setup slack than this (ps) are
+# kept out of slew repair; 0 keeps none out
+CLOSURE_SLEW_GUARD ?= 0
 CLOSURE_WIRE_SCALE  ?= 1
 # The base revision may edit its clock tree (clock nets over the split slew,
 # late port registers); the ECO revision keeps the base's tree
@@ -572,15 +575,20 @@ closure:
 # The ECO revision starts from the closed base revision and keeps 2 ps of
 # hold slack over its 10 ps uncertainty. repair_design reads the design-wide
 # 120 ps and not the 90 ps on data paths, so its margin counts from 120 ps:
-# 33% aims at 80 ps. Wire estimates are the base's last round's. Setup
-# repair has no margin, so that it leaves alone the paths that meet setup:
-# with the base's 10 ps (run eco3) it buffered again the end unit's paths
-# that the base closed at +8.3 ps with capture delays, which the ECO may
-# not use, and they routed at -35.0 ps. Hold repair keeps 10 ps of setup
-# slack on the paths it buffers, so it leaves those paths alone too.
+# 28% aims at 86.4 ps, below the 3.4 ps by which the base's last round
+# routed over its 90 ps aim (run closure7). A 33% margin (80 ps) inserted
+# 1,611 buffers on 859 nets, mostly nets that met 90 ps (run eco3). Nets
+# that meet 90 ps on paths under 25 ps of setup slack are kept out of slew
+# repair, since such buffers cost the end unit's paths 29 ps at the
+# estimate (run eco4). Setup repair has no margin, so that it leaves alone
+# the paths that meet setup: with the base's 10 ps (run eco3) it buffered
+# again the end unit's paths that the base closed at +8.3 ps with capture
+# delays, which the ECO may not use, and they routed at -35.0 ps. Hold
+# repair keeps 10 ps of setup slack on the paths it buffers. Wire estimates
+# are the base's last round's.
 ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure/6_final.odb \
                CLOSURE_SDC=$(CURDIR)/flow/ucm_slice_eco.sdc \
-               CLOSURE_SLEW_MARGIN=33 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 \
+               CLOSURE_SLEW_MARGIN=28 CLOSURE_SLEW_GUARD=25 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 \
                CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=0 \
                CLOSURE_HOLD_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
 
@@ -597,7 +605,8 @@ CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES)
 	        CLOSURE_CHANGE_CAP=$(CLOSURE_CHANGE_CAP) CLOSURE_ROUTE=$(CLOSURE_ROUTE) \
 	        CLOSURE_CLOCK_SPLITS=$(CLOSURE_CLOCK_SPLITS) CLOSURE_PORT_MOVES=$(CLOSURE_PORT_MOVES) \
 	        CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_WIRE_SCALE=$(CLOSURE_WIRE_SCALE) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES) \
-	        CLOSURE_CAPTURE_DELAYS=$(CLOSURE_CAPTURE_DELAYS) CLOSURE_HOLD_SETUP_MARGIN=$(CLOSURE_HOLD_SETUP_MARGIN)
+	        CLOSURE_CAPTURE_DELAYS=$(CLOSURE_CAPTURE_DELAYS) CLOSURE_HOLD_SETUP_MARGIN=$(CLOSURE_HOLD_SETUP_MARGIN) \
+	        CLOSURE_SLEW_GUARD=$(CLOSURE_SLEW_GUARD)
 
 closure-stage:
 	mkdir -p $(CLOSURE_LOGS)

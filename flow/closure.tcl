@@ -13,6 +13,7 @@ set clock_splits_on $::env(CLOSURE_CLOCK_SPLITS)
 set port_moves_on   $::env(CLOSURE_PORT_MOVES)
 set setup_margin    $::env(CLOSURE_SETUP_MARGIN)
 set hold_setup_margin $::env(CLOSURE_HOLD_SETUP_MARGIN)
+set slew_guard  $::env(CLOSURE_SLEW_GUARD)
 set hold_wires  $::env(CLOSURE_HOLD_WIRES)
 set capture_delays_on $::env(CLOSURE_CAPTURE_DELAYS)
 
@@ -525,7 +526,44 @@ puts "closure: [llength $frozen_nets] clock nets and [llength $frozen_insts] clo
 # Repair
 # ==============================================================================
 
+# Slew repair aims below the limit and buffers nets that meet it. On a
+# path with little setup slack, such a net is kept out of slew repair, since
+# its buffers route slower than estimated (run eco4: the end unit's paths
+# went from +8.3 to -20.8 ps at the estimate).
+set guarded {}
+if {$slew_guard > 0} {
+  set guard_nets [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $slew_guard] {
+    foreach point [get_property $path points] {
+      set net [[get_property $point pin] net]
+      if {$net ne "NULL"} {
+        dict set guard_nets $net 1
+      }
+    }
+  }
+  foreach sta_net [dict keys $guard_nets] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects $sta_net] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= 90.0} {
+      $net setDoNotTouch 1
+      lappend guarded $net
+    }
+  }
+  puts "closure: [llength $guarded] nets under 90 ps on paths under $slew_guard ps of setup slack kept out of slew repair"
+}
+
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 
 # Pin swapping and buffer removal are left out, since either would change a
 # net that the routing step below cannot find from the changed cells

@@ -39,12 +39,21 @@ Data nets over 90 ps at SS     4              0
    closure: 0 base cells removed
    closure: 1782 cells inserted, resized or moved, 2.10% of 85009 base standard cells
 
-Most of the change is hold repair for the 10 ps uncertainty. The 90 ps
-limit left little to do: the base revision's closure rounds already
-repair slew towards 90 ps (a 25% margin on 120 ps), so the closed base
+Most of the change is slew repair, not hold repair. The 1,679 inserted
+cells are named by the repair step that made them: 984 ``wire`` and 627
+``load_slew`` buffers from repair_design, 49 ``hold`` buffers and 19
+``rebuffer`` buffers from repair_timing (the names of the cells in run
+eco3's final database that the base lacks, apart from fill and decap, read
+with OpenROAD's Python interface after the run). With a 33% margin on the
+design-wide 120 ps, repair_design aims at 80 ps and buffers every net
+between 80 and 90 ps as well, although the base revision's closure rounds
+had already repaired slew towards 90 ps (a 25% margin), so the closed base
 has four data nets over 90 ps at SS, with 13 pins between 90.0 and
 93.4 ps, among them the scan-enable inputs of four window gates in walk
 pipe 1 and three inputs of one gate each (``_108393_``, ``_108375_``).
+Hold with the 10 ps uncertainty needed few buffers, since the worst hold
+slack at FF was -0.7 ps before repair.
+
 The crossbar and result nets on M4 to M6, the risk that the plan named,
 were already under 90 ps in the base revision; this run does not list
 which repeaters the base's rounds placed on them or what each cost the
@@ -132,8 +141,9 @@ and the four-state simulation (150 s) pass on the final netlist, SLVT is
 the bands free, port registers within 32.8 ps of the ``clk`` mean, and 144
 ECO candidates are left. Clock skew (103.6 ps) and insertion (434.7 ps)
 miss the plan, as in the base. The hold-buffer share is the same 2.12% as
-the base's although the ECO inserted 1,679 cells, mostly for hold; how
-``scripts/check_layout.py`` counts the ECO's buffers was not examined.
+the base's because the ECO inserted 49 hold buffers only (section 2);
+``scripts/check_layout.py`` counts the cells that hold repair names
+``hold<N>``.
 
 ``make views REVISION=eco`` and ``make check-views REVISION=eco`` built
 and passed on the ECO's views (205 checks and both read-back sessions,

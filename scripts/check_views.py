@@ -13,6 +13,7 @@ import klayout.db
 CORNERS     = ("ss", "tt", "ff")
 MODES       = ("func", "shift")
 TOLERANCE   = 2.0               # ps between the Liberty view and flat timing
+PORT_SKEW   = 20.0              # ps between the clock ports, both ways
 
 BAND_LAYER   = "M7"
 BAND_CENTRES = (1, 3, 5, 7)     # eighths of the core width
@@ -489,6 +490,20 @@ def main():
                        f"{tree['min_clock_tree_path']:.1f} {tree['max_clock_tree_path']:.1f}")
             for (group, kind), value in sorted(arc_figures(pins, sdc).items()):
                 figure(f"arc_{group}_{kind}_{corner}", f"{value:.1f}")
+
+            # The crossings carry the port skew in their uncertainty, so the
+            # skew allowed is that plus the worst slack on each side
+            crossing = {}
+            for path in ("clk_to_lite_clk", "lite_clk_to_clk"):
+                for check in ("setup", "hold"):
+                    key = f"{path}_{check}"
+                    if key not in figures:
+                        stop(f"{report}: no {key}")
+                    crossing[key] = float(figures[key])
+            late = PORT_SKEW + min(crossing["clk_to_lite_clk_hold"], crossing["lite_clk_to_clk_setup"])
+            early = PORT_SKEW + min(crossing["lite_clk_to_clk_hold"], crossing["clk_to_lite_clk_setup"])
+            judge(f"port_skew_{corner}", late >= PORT_SKEW and early >= PORT_SKEW,
+                  f"lite_clk may reach its port {early:.1f} ps before to {late:.1f} ps after clk")
 
         for group in GROUPS:
             for check in ("setup", "hold"):

@@ -102,6 +102,13 @@ sed -i -E 's/^(set_output_delay) 530\.0000 (.*get_ports \{m_axis_res_)/\1 900.00
 grep -q "^set_output_delay 900.0000 .*m_axis_res_" "$file"
 expect_failure budget_missed budget_result_out_setup_ss
 
+# A clk to lite_clk hold slack of -7.2 ps at FF, which leaves 12.8 ps of
+# port skew on the late side
+file=$(copy_with port_skew reports/timing_func_FF.tsv)
+sed -i -E 's/^(clk_to_lite_clk_hold)\t.*/\1\t-7.2/' "$file"
+grep -q "^clk_to_lite_clk_hold	-7.2$" "$file"
+expect_failure port_skew port_skew_ff
+
 # A view that is missing
 cp -rs "$views" "$broken/missing_view"
 rm "$broken/missing_view/lib/ucm_slice_shift_ff.lib"
