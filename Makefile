@@ -124,7 +124,7 @@ clean:
 # Continuous integration
 # ==============================================================================
 
-.PHONY: ci ci-function ci-flow ci-placed ci-placed-checks model-check function \
+.PHONY: ci ci-function ci-flow ci-placed ci-scan-checks ci-floorplan-checks model-check function \
         timing-place check-vt check-vt-fails
 
 model-check:
@@ -137,32 +137,32 @@ function:
 	signoff run signoff/ucm_slice.toml --only lock,design,bench,mutants,coverage \
 	  -j $(FUNCTION_CORES) --out build/signoff-function
 
-# CI runs on six threads at any time. The function checks take two beside the
-# flow on four, and the checks of the placed database follow once both are
-# done. The flow skips its stage reports, which no CI check reads and which
-# took nine minutes. Every stage database through placement is still the same,
-# bit for bit, as that of the flow on eight threads with its reports.
-CI_SETTINGS = NUM_CORES=4 SKIP_REPORT_METRICS=1 FUNCTION_CORES=2 EARLY_CORES=2
+# CI runs on twelve threads at most. The function checks take four beside
+# the flow on eight, and the checks of the placed database follow once both
+# are done: the early sign-off on four beside the scan shift simulation
+# (four) and the floorplan checks (one). The flow skips its stage reports,
+# which no CI check reads and which took nine minutes. Every stage database
+# through placement is the same, bit for bit, on four threads as on eight.
+CI_SETTINGS = NUM_CORES=8 SKIP_REPORT_METRICS=1 FUNCTION_CORES=4 EARLY_CORES=4
 
 ci:
 	$(MAKE) -j 2 -Oline ci-function ci-flow $(CI_SETTINGS)
-	$(MAKE) -j 2 -Oline ci-placed $(CI_SETTINGS)
+	$(MAKE) -j 3 -Oline ci-placed $(CI_SETTINGS)
 
-# Each chain runs in order in a serial make, because the stage targets hand
-# several goals to the flow's own Makefile, which would otherwise run them at
-# once
 ci-function:
 	$(MAKE) -j 1 model-check four-state four-state-fails unmatched-fails function
 
 ci-flow:
 	$(MAKE) -j 1 synth floorplan place
 
-# The scan shift builds its model on four threads, so the placed checks run
-# in turn beside the early sign-off
-ci-placed: early ci-placed-checks
+# The scan shift builds its model on four threads
+ci-placed: early ci-scan-checks ci-floorplan-checks
 
-ci-placed-checks:
-	$(MAKE) -j 1 scan-shift scan-shift-fails check-floorplan check-floorplan-fails
+ci-scan-checks:
+	$(MAKE) -j 1 scan-shift scan-shift-fails
+
+ci-floorplan-checks:
+	$(MAKE) -j 1 check-floorplan check-floorplan-fails
 
 # Slow-corner timing of the placed database in each mode
 timing-place:
@@ -266,8 +266,8 @@ power-sources:
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff flow-to-gds signoff-checks signoff-base-checks signoff-eco-checks signoff-revision \
-        signoff-command
+.PHONY: signoff flow-to-gds signoff-checks signoff-base-checks signoff-eco-checks signoff-flow-checks \
+        signoff-revision signoff-command
 
 # Both revisions from a clean checkout: the flow to GDS, the base revision's
 # closure and the ECO on it, then the sign-off of each and the project's own
@@ -297,11 +297,15 @@ FLOW_CHECKS = route-usage check-layout-fails timing-targets-fails four-state fou
 
 # Every check runs, and the target fails if any failed. The grid is the base
 # flow's in every variant, so its feed points come from the flow's database.
+# The two revisions' sign-offs run side by side, each on SIGNOFF_CORES
+# threads and about 15 GB; neither runs beside the ECO's detailed routing,
+# which alone takes about 29 GB.
 signoff-checks:
 	$(MAKE) power-sources
+	$(MAKE) -k -j 3 signoff-base-checks signoff-eco-checks signoff-flow-checks
+
+signoff-flow-checks:
 	failed=""; \
-	$(MAKE) signoff-base-checks || failed="$$failed base"; \
-	$(MAKE) signoff-eco-checks || failed="$$failed eco"; \
 	for check in $(FLOW_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
@@ -592,9 +596,18 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
                CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=0 \
                CLOSURE_HOLD_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
 
+# Nets routed again over the changed cells come out slower than they were:
+# in run eco5, seven such nets that the repair had not changed went from 72
+# to 87 ps to 90 to 98 ps at their loads, with their drivers' slew the same.
+# A second round repairs them and routes again the few nets around its
+# changes (variant eco, from the first round's variant eco_repair).
+ECO_ROUND_REPAIR = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_repair
+ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb
+
 closure-eco:
-	$(MAKE) closure-stage $(ECO_SETTINGS)
-	$(MAKE) closure-finish $(ECO_SETTINGS)
+	$(MAKE) closure-stage $(ECO_ROUND_REPAIR)
+	$(MAKE) closure-stage $(ECO_ROUND_FINAL)
+	$(MAKE) closure-finish $(ECO_ROUND_FINAL)
 
 # Three sessions: repair and placement, detailed routing of the touched nets
 # (a session of its own, flow/closure_common.tcl says why) and the routed

@@ -177,11 +177,13 @@ simulation and its failing cases, and `signoff run --early` on the placed
 database. The flow stages fail on an unmatched constraint, an unconstrained
 endpoint (check_setup after global placement), an illegal placement and a
 supply that the grid leaves unconnected, and the unmatched-constraint grep
-is seen to refuse a timer log with a missing port and pin. CI uses six
-threads at any time: the function checks run on two beside the flow on four, and the early
-sign-off on two beside the other checks of the placed database. The flow
-stages in CI skip their stage reports, which leaves every stage database
-the same.
+is seen to refuse a timer log with a missing port and pin. CI uses
+twelve threads at most: the function checks run on four beside the flow on
+eight, and the early sign-off on four beside the scan shift simulation and
+the floorplan checks of the placed database. The flow stages in CI skip
+their stage reports, which leaves every stage database the same, and the
+placement is the same on four threads as on eight (the five placement
+databases of commit 760b28c compared by checksum).
 
 The later stages run as `make cts`, `make grt`, `make route`, `make finish`
 and `make gds`, each from the saved database of the stage before. On the
