@@ -522,6 +522,9 @@ CLOSURE_HOLD_SETUP_MARGIN ?= $(CLOSURE_SETUP_MARGIN)
 # Nets that meet 90 ps on paths with less setup slack than this (ps) are
 # kept out of slew repair; 0 keeps none out
 CLOSURE_SLEW_GUARD ?= 0
+# Nets still over 90 ps after slew repair get a buffer halfway to their slow
+# loads
+CLOSURE_SLEW_SPLITS ?= 0
 CLOSURE_WIRE_SCALE  ?= 1
 # The base revision may edit its clock tree (clock nets over the split slew,
 # late port registers); the ECO revision keeps the base's tree
@@ -602,7 +605,8 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
 # A second round repairs them and routes again the few nets around its
 # changes (variant eco, from the first round's variant eco_repair).
 ECO_ROUND_REPAIR = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_repair
-ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb
+ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb \
+                   CLOSURE_SLEW_SPLITS=1
 
 closure-eco:
 	$(MAKE) closure-stage $(ECO_ROUND_REPAIR)
@@ -619,7 +623,7 @@ CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES)
 	        CLOSURE_CLOCK_SPLITS=$(CLOSURE_CLOCK_SPLITS) CLOSURE_PORT_MOVES=$(CLOSURE_PORT_MOVES) \
 	        CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_WIRE_SCALE=$(CLOSURE_WIRE_SCALE) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES) \
 	        CLOSURE_CAPTURE_DELAYS=$(CLOSURE_CAPTURE_DELAYS) CLOSURE_HOLD_SETUP_MARGIN=$(CLOSURE_HOLD_SETUP_MARGIN) \
-	        CLOSURE_SLEW_GUARD=$(CLOSURE_SLEW_GUARD)
+	        CLOSURE_SLEW_GUARD=$(CLOSURE_SLEW_GUARD) CLOSURE_SLEW_SPLITS=$(CLOSURE_SLEW_SPLITS)
 
 closure-stage:
 	mkdir -p $(CLOSURE_LOGS)

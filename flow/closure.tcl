@@ -14,6 +14,8 @@ set port_moves_on   $::env(CLOSURE_PORT_MOVES)
 set setup_margin    $::env(CLOSURE_SETUP_MARGIN)
 set hold_setup_margin $::env(CLOSURE_HOLD_SETUP_MARGIN)
 set slew_guard  $::env(CLOSURE_SLEW_GUARD)
+set slew_splits_on $::env(CLOSURE_SLEW_SPLITS)
+set slew_split_buffer BUFx4f_ASAP7_75t_R
 set hold_wires  $::env(CLOSURE_HOLD_WIRES)
 set capture_delays_on $::env(CLOSURE_CAPTURE_DELAYS)
 
@@ -563,6 +565,48 @@ repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 
 foreach net $guarded {
   $net setDoNotTouch 0
+}
+
+# repair_design finds a net over the limit from its extracted wire, but
+# buffers it from a Steiner estimate. A routed net much worse than its
+# estimate is left as it was (run eco5: 95 um of wire and 62 vias where
+# the estimate saw 61 um, 97.5 ps at the load). Such a net gets a buffer
+# halfway between its driver and the loads over 90 ps.
+set splits 0
+if {$slew_splits_on} {
+  set slow_loads [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 90.0
+        && ![llength [get_property $pin clocks]]} {
+      set net [get_nets -of_objects $pin]
+      if {$net ne "" && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+        dict lappend slow_loads $net $pin
+      }
+    }
+  }
+  dict for {net loads} $slow_loads {
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+    }
+    lassign [[[sta::sta_to_db_pin [lindex $drivers 0]] getInst] getLocation] driver_x driver_y
+    set units [[$block getTech] getDbUnitsPerMicron]
+    set location [list [expr {($x + $driver_x) / 2.0 / $units}] [expr {($y + $driver_y) / 2.0 / $units}]]
+    if {[llength $loads] == 1} {
+      insert_buffer -load_pins $loads -buffer_cell $slew_split_buffer -location $location
+    } else {
+      insert_buffer -net $net -load_pins $loads -buffer_cell $slew_split_buffer -location $location
+    }
+    incr splits
+  }
+  puts "closure: $splits nets over 90 ps after slew repair split by a buffer"
 }
 
 # Pin swapping and buffer removal are left out, since either would change a

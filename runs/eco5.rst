@@ -1,0 +1,101 @@
+===============================================================================
+Runs eco4 and eco5: the ECO revision with the end unit's paths left alone
+===============================================================================
+
+1. Runs
+=======
+
+Run eco3 (``runs/eco3.rst``) missed setup by 35.0 ps on the end unit's
+paths, which its 10 ps setup margin made it buffer again, and its slew
+repair inserted 1,611 buffers aimed at 80 ps. Runs eco4 and eco5 start
+from the same base database (run closure7's final round) and change how
+the ECO's repair treats paths that already meet their limits.
+
+============ ============ ================================================
+Run          Commit       Settings changed from run eco3
+============ ============ ================================================
+eco4         586816b      setup repair without margin; hold repair keeps
+                          10 ps of setup slack on the paths it buffers
+eco5, first  cda4154      as eco4, and slew repair aims at 86.4 ps (28%
+round                     of 120 ps) and keeps nets that meet 90 ps on
+                          paths under 25 ps of setup slack out of repair
+eco5, second 195ef58      the same settings on the first round's routed
+round                     result (variant ``eco``)
+============ ============ ================================================
+
+Each ran ``make closure-stage`` with the ECO settings from a separate work
+tree, with ``WORK=build/full2`` and eight threads, alone on the machine
+apart from a placement trial beside run eco4 and the base revision's
+release run beside the second round.
+
+2. Run eco4
+===========
+
+Run eco4 was stopped in its routing session, since its own estimate after
+repair showed the cause of run eco3's miss still at work. Slew repair
+aimed at 80 ps found 934 pins over it and inserted 1,611 buffers on 859
+nets, and setup at SS then read -20.8 ps at 18 endpoints, all in the end
+unit and the refill unit:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 934 slew violations.
+   [INFO RSZ-0038] Inserted 1611 buffers in 859 nets.
+   [INFO RSZ-0094] Found 18 endpoints with setup violations.
+          0* | ... |  -20.789 | ... | u_walk_core.u_end.end_pointer\[16\]$_SDFFCE_PN0P_/D
+       final | ... |    0.915 | ... | u_walk_core.u_refill.refill_context\[0\]$_DFFE_PP_/D
+
+Setup repair brought these paths back to +0.9 ps at the estimate by
+resizing 22 cells and inserting 5 buffers, but these are the long nets
+that routed 29 to 35 ps slower than estimated in every base round that
+buffered them (run closure7). The slew buffers, not setup repair, had
+taken the paths below zero: most of them sat on nets that already met
+90 ps.
+
+3. Run eco5, first round
+========================
+
+The first round kept 568 nets out of slew repair (nets under 90 ps on
+paths under 25 ps of setup slack) and aimed at 86.4 ps, below the 3.4 ps
+by which the base's last round routed over its own 90 ps aim.
+
+.. code-block:: text
+
+   closure: 568 nets under 90 ps on paths under 25 ps of setup slack kept out of slew repair
+   [INFO RSZ-0034] Found 227 slew violations.
+   [INFO RSZ-0038] Inserted 400 buffers in 226 nets.
+   closure: 452 cells inserted, resized or moved, 0.53% of 85009 base standard cells
+   closure: repair setup WNS     8.3 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: repair hold WNS     8.0 ps at SS,     2.0 ps at FF, 0 endpoints
+   closure: 730 nets to route again, 275 of them with guides from their old wires
+   closure: 1235 routed nets over changed cells routed again, 1207 of them with guides from their old wires
+
+The routing session took 42.4 minutes on eight threads and peaked at
+24.8 GB (its first pass left 5,435 violations, and it ended with 0). The
+stage's own extraction of the routed result:
+
+.. code-block:: text
+
+   closure: after  setup WNS     5.0 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: after  hold WNS     6.8 ps at SS,     0.7 ps at FF, 0 endpoints
+   closure: after  18 slew misses, 8 data nets over 90 ps at SS
+
+Setup and hold now hold from the estimate to the routed result, but 18
+pins on 8 nets are over 90 ps (worst ``_104440_/C2`` at 97.5 ps). Each was
+compared with the base database at the same loads, with the base's own
+extraction and the ECO SDC (an OpenROAD session run by hand on both
+databases after the run). One net is a new repair buffer's
+(``wire64552``, 97.5 ps). Every other one is a net that the repair did not
+change and that was routed again because it lay on or over changed cells: same
+driver, same loads, the driver's output slew within 5 ps, and its load
+slews 4 to 18 ps higher than in the base. ``net44977`` (a BUFx10 driving
+15 loads) went from 72.5 to 73.7 ps to 90.5 to 91.2 ps, with its wire
+capacitance from 10.76 to 11.66 fF, so the rerouted wire is more
+resistive as well as longer.
+
+4. Run eco5, second round
+=========================
+
+The second round repairs these nets on the first round's routed result
+with the same settings, so that only the few nets around its changes are
+routed again.
