@@ -599,10 +599,12 @@ if {$slew_splits_on} {
     lassign [[[sta::sta_to_db_pin [lindex $drivers 0]] getInst] getLocation] driver_x driver_y
     set units [[$block getTech] getDbUnitsPerMicron]
     set location [list [expr {($x + $driver_x) / 2.0 / $units}] [expr {($y + $driver_y) / 2.0 / $units}]]
+    # Without names the command crashes (signal 11 in makeNewInstName)
+    set names [list -buffer_name slew_split -net_name slew_split_net]
     if {[llength $loads] == 1} {
-      insert_buffer -load_pins $loads -buffer_cell $slew_split_buffer -location $location
+      insert_buffer -load_pins $loads -buffer_cell $slew_split_buffer -location $location {*}$names
     } else {
-      insert_buffer -net $net -load_pins $loads -buffer_cell $slew_split_buffer -location $location
+      insert_buffer -net $net -load_pins $loads -buffer_cell $slew_split_buffer -location $location {*}$names
     }
     incr splits
   }
