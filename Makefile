@@ -513,7 +513,8 @@ CLOSURE_SDC         ?= $(CURDIR)/flow/ucm_slice.sdc
 CLOSURE_SLEW_MARGIN ?= 25
 CLOSURE_HOLD_MARGIN ?= 5
 CLOSURE_CHANGE_CAP  ?= 0
-CLOSURE_CORES       ?= 8
+# Thread counts as the closing runs used them (closure7 on 14, eco5 on 8)
+CLOSURE_CORES       ?= 14
 CLOSURE_ROUTE       ?= 1
 CLOSURE_SETUP_MARGIN ?= 0
 # Setup slack that hold repair keeps on the paths it buffers; the base
@@ -597,19 +598,26 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
                CLOSURE_SDC=$(CURDIR)/flow/ucm_slice_eco.sdc \
                CLOSURE_SLEW_MARGIN=28 CLOSURE_SLEW_GUARD=25 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 \
                CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=0 \
-               CLOSURE_HOLD_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
+               CLOSURE_HOLD_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25 CLOSURE_CORES=8
 
 # Nets routed again over the changed cells come out slower than they were:
 # in run eco5, seven such nets that the repair had not changed went from 72
 # to 87 ps to 90 to 98 ps at their loads, with their drivers' slew the same.
 # A second round repairs them and routes again the few nets around its
-# changes (variant eco, from the first round's variant eco_repair).
+# changes (variant eco_split, from the first round's variant eco_repair),
+# and splits a net that slew repair leaves over 90 ps. Its routed result
+# missed setup by 11.2 ps on the split net's path, 28 ps slower than
+# estimated, so a third round repairs setup with 5 ps of margin (variant
+# eco).
 ECO_ROUND_REPAIR = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_repair
-ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb \
-                   CLOSURE_SLEW_SPLITS=1
+ECO_ROUND_SPLIT  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_split CLOSURE_SLEW_SPLITS=1 \
+                   CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb
+ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_SLEW_SPLITS=1 CLOSURE_SETUP_MARGIN=5 \
+                   CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_split/6_1_fill.odb
 
 closure-eco:
 	$(MAKE) closure-stage $(ECO_ROUND_REPAIR)
+	$(MAKE) closure-stage $(ECO_ROUND_SPLIT)
 	$(MAKE) closure-stage $(ECO_ROUND_FINAL)
 	$(MAKE) closure-finish $(ECO_ROUND_FINAL)
 

@@ -19,8 +19,9 @@ eco4         586816b      setup repair without margin; hold repair keeps
 eco5, first  cda4154      as eco4, and slew repair aims at 86.4 ps (28%
 round                     of 120 ps) and keeps nets that meet 90 ps on
                           paths under 25 ps of setup slack out of repair
-eco5, second 195ef58      the same settings on the first round's routed
-round                     result (variant ``eco``)
+eco5, second 420d6a1      the same settings on the first round's routed
+round                     result, and nets still over 90 ps after slew
+                          repair split by a buffer (variant ``eco``)
 ============ ============ ================================================
 
 Each ran ``make closure-stage`` with the ECO settings from a separate work
@@ -99,3 +100,29 @@ resistive as well as longer.
 The second round repairs these nets on the first round's routed result
 with the same settings, so that only the few nets around its changes are
 routed again.
+
+repair_design does not repair ``_104440_/C2``'s net, although it reads the
+net's extracted 97.5 ps: it buffers from a Steiner estimate, which sees
+61 um of wire from a BUFx12f and no miss, while the routed wire runs
+95 um with 62 vias (the base's own wire for that load had run 128 um with
+24 vias at 87.7 ps). A second round without a remedy for this
+(commit 195ef58) was stopped in its routing session, since its estimate
+after repair still showed that pin at 97.5 ps. The second round that the
+target now runs splits each net still over 90 ps after slew repair with a
+BUFx4f halfway between its driver and its slow loads (commits e9c1faa
+and 420d6a1; the command crashed without names for the new buffer and
+net).
+
+.. code-block:: text
+
+   closure: 734 nets under 90 ps on paths under 25 ps of setup slack kept out of slew repair
+   [INFO RSZ-0034] Found 43 slew violations.
+   [INFO RSZ-0038] Inserted 70 buffers in 43 nets.
+   closure: 1 nets over 90 ps after slew repair split by a buffer
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   closure: 76 cells inserted, resized or moved, 0.09% of 85459 base standard cells
+   closure: repair setup WNS     5.0 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: repair hold WNS     6.8 ps at SS,     2.0 ps at FF, 0 endpoints
+   closure: repair 0 slew misses, 0 data nets over 90 ps at SS
+   closure: 123 nets to route again, 19 of them with guides from their old wires
+   closure: 241 routed nets over changed cells routed again, 186 of them with guides from their old wires
