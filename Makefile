@@ -603,21 +603,28 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
 # Nets routed again over the changed cells come out slower than they were:
 # in run eco5, seven such nets that the repair had not changed went from 72
 # to 87 ps to 90 to 98 ps at their loads, with their drivers' slew the same.
-# A second round repairs them and routes again the few nets around its
-# changes (variant eco_split, from the first round's variant eco_repair),
-# and splits a net that slew repair leaves over 90 ps. Its routed result
-# missed setup by 11.2 ps on the split net's path, 28 ps slower than
-# estimated, so a third round repairs setup with 5 ps of margin (variant
-# eco).
+# Later rounds repair what the round before left, each on its routed
+# result and with fewer changes, so fewer nets are routed again:
+# - eco_split splits a net that slew repair leaves over 90 ps (run eco5's
+#   97.5 ps net, whose routed wire is far worse than its estimate); it
+#   missed setup by 11.2 ps on the split net's path, 28 ps slower than
+#   estimated;
+# - eco_setup repairs setup with 5 ps of margin; it left two pins of a net
+#   routed again around its changes at 90.04 ps;
+# - eco repairs slew alone, with no setup or hold margin, since the round
+#   before met both at its routed result.
 ECO_ROUND_REPAIR = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_repair
 ECO_ROUND_SPLIT  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_split CLOSURE_SLEW_SPLITS=1 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb
-ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_SLEW_SPLITS=1 CLOSURE_SETUP_MARGIN=5 \
+ECO_ROUND_SETUP  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_setup CLOSURE_SLEW_SPLITS=1 CLOSURE_SETUP_MARGIN=5 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_split/6_1_fill.odb
+ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 \
+                   CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_setup/6_1_fill.odb
 
 closure-eco:
 	$(MAKE) closure-stage $(ECO_ROUND_REPAIR)
 	$(MAKE) closure-stage $(ECO_ROUND_SPLIT)
+	$(MAKE) closure-stage $(ECO_ROUND_SETUP)
 	$(MAKE) closure-stage $(ECO_ROUND_FINAL)
 	$(MAKE) closure-finish $(ECO_ROUND_FINAL)
 

@@ -126,3 +126,35 @@ net).
    closure: repair 0 slew misses, 0 data nets over 90 ps at SS
    closure: 123 nets to route again, 19 of them with guides from their old wires
    closure: 241 routed nets over changed cells routed again, 186 of them with guides from their old wires
+
+The routing session took 19.4 minutes at 15.7 GB. The stage's own
+extraction of the routed result:
+
+.. code-block:: text
+
+   closure: after  setup WNS   -11.2 ps, TNS     -11.2 ps, 1 endpoints at SS
+   closure: after  hold WNS     6.2 ps at SS,     0.7 ps at FF, 0 endpoints
+   closure: after  1 slew misses, 1 data nets over 90 ps at SS
+
+The one pin over 90 ps is ``_081071_/B`` at 90.02 ps. The setup miss is
+the split net's own path, from a context's ``state[3]`` in walk pipe 2 to
+the end unit's ``end_result_index[5]``, which had 17 ps of slack after the
+first round. The new BUFx4f (``slew_split65072``) drives 9.8 fF, most of it
+wire, at 37.7 ps of slew and 58.7 ps of delay, so the split cost the path
+about 28 ps against its estimate:
+
+.. code-block:: text
+
+   10.7   20.3   37.8 1194.8 v wire64552/Y (BUFx12f_ASAP7_75t_R)
+    9.8   37.7   58.7 1253.6 v slew_split65072/Y (BUFx4f_ASAP7_75t_R)
+    0.7   17.5   68.1 1321.7 v _104440_/Y (OA222x2_ASAP7_75t_R)
+                      -11.2   slack (VIOLATED)
+
+5. Run eco5, third round
+========================
+
+Every ECO and closure round so far lost setup from its estimate to its
+routed result on the paths it touched (run eco5's first round 3.3 ps,
+its second 28 ps on the split path). The third round repairs the second
+round's routed result with the same settings and 5 ps of setup margin
+(commit aa14cec, variant ``eco``).
