@@ -611,20 +611,25 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
 #   estimated;
 # - eco_setup repairs setup with 5 ps of margin; it left two pins of a net
 #   routed again around its changes at 90.04 ps;
-# - eco repairs slew alone, with no setup or hold margin, since the round
-#   before met both at its routed result.
+# - eco_slew repairs slew alone, with no setup or hold margin, since the
+#   round before met both at its routed result; two pins of another net
+#   routed again came out at 92.0 ps;
+# - eco does the same on that result.
 ECO_ROUND_REPAIR = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_repair
 ECO_ROUND_SPLIT  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_split CLOSURE_SLEW_SPLITS=1 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb
 ECO_ROUND_SETUP  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_setup CLOSURE_SLEW_SPLITS=1 CLOSURE_SETUP_MARGIN=5 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_split/6_1_fill.odb
-ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 \
+ECO_ROUND_SLEW   = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_slew CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_setup/6_1_fill.odb
+ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 \
+                   CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_slew/6_1_fill.odb
 
 closure-eco:
 	$(MAKE) closure-stage $(ECO_ROUND_REPAIR)
 	$(MAKE) closure-stage $(ECO_ROUND_SPLIT)
 	$(MAKE) closure-stage $(ECO_ROUND_SETUP)
+	$(MAKE) closure-stage $(ECO_ROUND_SLEW)
 	$(MAKE) closure-stage $(ECO_ROUND_FINAL)
 	$(MAKE) closure-finish $(ECO_ROUND_FINAL)
 

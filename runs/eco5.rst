@@ -157,4 +157,32 @@ Every ECO and closure round so far lost setup from its estimate to its
 routed result on the paths it touched (run eco5's first round 3.3 ps,
 its second 28 ps on the split path). The third round repairs the second
 round's routed result with the same settings and 5 ps of setup margin
-(commit aa14cec, variant ``eco``).
+(commit aa14cec, variant ``eco_setup``).
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 14 buffers in 9 nets.
+   [INFO RSZ-0040] Inserted 2 buffers.
+   closure: 27 cells inserted, resized or moved, 0.03% of 85535 base standard cells
+   closure: repair setup WNS     5.6 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: 51 nets to route again, 27 of them with guides from their old wires
+   closure: 80 routed nets over changed cells routed again, 76 of them with guides from their old wires
+
+Its routing took 11.4 minutes at 12.2 GB, and its routed result:
+
+.. code-block:: text
+
+   closure: after  setup WNS     3.6 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: after  hold WNS     6.3 ps at SS,     0.7 ps at FF, 0 endpoints
+   closure: after  2 slew misses, 1 data nets over 90 ps at SS
+
+Setup and hold are met. Two pins of one net are over 90 ps
+(``place45857/A`` at 90.04 ps and ``_104746_/A2`` at 90.01 ps).
+
+6. Run eco5, fourth round
+=========================
+
+The fourth round repairs slew alone on the third round's routed result
+(commit 32a624d, variant ``eco``): no setup margin, since the routed
+result meets setup, and no hold margin, since each round's 2 ps of hold
+margin buffered again the few endpoints that routed at +0.7 ps.

@@ -86,6 +86,16 @@ eco3     routed,    none   -35.0    -61.3    +0.2   none      0    not read
          extracted
 eco3     routed,    func   -35.0    -61.3    met    none      0    not read
          sign-off
+eco4     repair,    none   +0.9     0.0      +2.0   none      none not read
+         not routed
+eco5     round 1,   none   +8.3     0.0      +2.0   none      none not read
+         repair
+eco5     round 1,   none   +5.0     0.0      +0.7   none      0    not read
+         routed
+eco5     round 2,   none   -11.2    -11.2    +0.7   none      0    not read
+         routed
+eco5     round 3,   none   +3.6     0.0      +0.7   none      0    not read
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -144,3 +154,6 @@ Each decisive run has a record in this folder.
   sign-off of the last.
 - ``eco3.rst``: the ECO revision on run closure7's final database, routed,
   with its full sign-off.
+- ``eco5.rst``: run eco4, stopped at its estimate, and the four rounds of
+  run eco5, which leave the end unit's paths alone and repair in turn what
+  each routed round left.
