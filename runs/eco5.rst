@@ -179,10 +179,23 @@ Its routing took 11.4 minutes at 12.2 GB, and its routed result:
 Setup and hold are met. Two pins of one net are over 90 ps
 (``place45857/A`` at 90.04 ps and ``_104746_/A2`` at 90.01 ps).
 
-6. Run eco5, fourth round
-=========================
+6. Run eco5, fourth and fifth rounds
+====================================
 
 The fourth round repairs slew alone on the third round's routed result
-(commit 32a624d, variant ``eco``): no setup margin, since the routed
+(commit 32a624d, variant ``eco_slew``): no setup margin, since the routed
 result meets setup, and no hold margin, since each round's 2 ps of hold
-margin buffered again the few endpoints that routed at +0.7 ps.
+margin buffered again the few endpoints that routed at +0.7 ps. It
+inserted 5 buffers and routed 8 nets and 20 neighbours again in 6.5
+minutes at 6.7 GB:
+
+.. code-block:: text
+
+   closure: after  setup WNS     2.5 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: after  hold WNS     6.3 ps at SS,     0.7 ps at FF, 0 endpoints
+   closure: after  2 slew misses, 1 data nets over 90 ps at SS
+
+The two pins over 90 ps (``place56695/A`` and ``place56690/A``, both
+92.01 ps) belong to another net routed again around its changes, so the
+round moved the miss and did not remove it. A fifth round with the same
+settings ran on its result (commit 5b09cb4, variant ``eco``).
