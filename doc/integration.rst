@@ -31,11 +31,10 @@ between the two clock ports within 20 ps at every corner.
 During scan shift both clock ports run at 100 MHz.
 
 The slice's clock trees are long, so the chip's top-level tree must allow
-for them. On the routed database of run full1 the mean arrival at the
-``clk`` flip-flops was 428.9 ps at SS and at the ``lite_clk`` flip-flops
-442.6 ps, with the flow's extraction, and the SRAM clock pins were within
-19 ps of the ``clk`` mean. The sign-off's own clock latency figure for that
-run is 414.4 ps. The slice is not signed off, so these figures will move.
+for them. In the views of the base revision (run closure7) the mean arrival
+at the ``clk`` flip-flops is 314.9 ps at SS and at the ``lite_clk``
+flip-flops 331.8 ps, from the ports without a driving cell, and the ECO
+revision keeps the tree (section 6.3).
 
 3. Resets
 =========
@@ -231,58 +230,75 @@ they serve timing of the flat netlist with the SPEF, not of the Liberty view.
 6.3 Clock insertion
 -------------------
 
-The clock insertion in the views of run full1 is listed below: the earliest
-and latest arrival from each clock port, from the clock tree arcs, and the
-mean arrival at the registers from flat timing. All are without a driving
-cell on the clock ports. The figures of section 2 include the SDC's driving
-cell and are larger.
+The clock insertion in the views of both revisions is listed below: the
+earliest and latest arrival from each clock port, from the clock tree
+arcs, and the mean arrival at the registers from flat timing. All are
+without a driving cell on the clock ports. The base revision's views come
+from run closure7 and the ECO revision's from run eco5, whose tree is the
+base's, so the two differ only by the extraction of the nets around the
+tree.
 
-====== =============== =========== =============== ===========
-Corner ``clk`` (ps)    ``clk``     ``lite_clk``    ``lite_clk``
-       earliest/latest mean        earliest/latest mean
-====== =============== =========== =============== ===========
-SS     285.3 / 438.5   366.0       387.0 / 432.3   406.5
-TT     227.6 / 360.1   289.1       293.4 / 326.2   307.6
-FF     193.7 / 316.8   245.0       240.9 / 266.8   252.3
-====== =============== =========== =============== ===========
+====== ======== =============== =========== =============== ===========
+Corner Revision ``clk`` (ps)    ``clk``     ``lite_clk``    ``lite_clk``
+                earliest/latest mean        earliest/latest mean
+====== ======== =============== =========== =============== ===========
+SS     base     272.2 / 381.4   314.9       314.0 / 361.8   331.8
+       ECO      271.7 / 381.6   315.4       314.0 / 361.8   331.9
+TT     base     212.0 / 298.8   246.7       239.4 / 276.8   252.7
+       ECO      211.6 / 298.8   247.1       239.4 / 276.7   252.7
+FF     base     177.1 / 250.9   207.0       197.5 / 229.4   208.2
+       ECO      176.9 / 250.8   207.3       197.5 / 229.4   208.2
+====== ======== =============== =========== =============== ===========
 
 6.4 Port timing
 ---------------
 
-The arcs of the func-mode views of run full1 are listed below, the largest of
-each interface in ps: setup and hold checks at the inputs, and
-clock-to-output with 10 fF on the output.
+The arcs of the base revision's func-mode views are listed below, the
+largest of each interface in ps: setup and hold checks at the inputs, and
+clock-to-output with 10 fF on the output. The ECO revision's arcs are
+within 1 ps of these, apart from the setup check at the result
+``tready`` input, which is 188.9, 99.9 and 51.1 ps at SS, TT and FF.
 
 ======================= ================ ================ ================
 Interface               SS               TT               FF
 ======================= ================ ================ ================
-request inputs          -139.5 / 271.2   -147.3 / 225.8   -148.6 / 198.8
-result ``tready``       74.8 / 248.3     10.2 / 213.3     -25.3 / 194.4
-AXI4-Lite inputs        223.7 / 324.1    133.1 / 249.9    84.6 / 212.5
-scan inputs             -154.5 / 293.4   -129.8 / 236.1   -113.7 / 204.1
-request ``tready``      622.8            477.6            396.0
-result outputs          559.0            425.4            349.8
-AXI4-Lite outputs       596.7            438.1            348.6
-scan outputs            768.7            573.9            463.1
+request inputs          -107.9 / 213.4   -109.1 / 184.6   -106.1 / 165.4
+result ``tready``       174.6 / 184.9    87.2 / 163.5     41.2 / 153.9
+AXI4-Lite inputs        292.2 / 274.4    183.8 / 207.9    125.0 / 172.9
+scan inputs             -144.1 / 241.6   -120.4 / 193.1   -100.3 / 165.5
+request ``tready``      512.9            384.8            310.2
+result outputs          502.4            380.7            310.8
+AXI4-Lite outputs       507.5            372.4            295.9
+scan outputs            777.4            577.8            464.9
 ======================= ================ ================ ================
 
-Against the budgets of section 4.1, counted from the reference register of
+Against the port budgets of section 2 and the SDC's drivers and loads at
 each corner, these arcs leave the slack listed below (setup / hold, in ps,
-without derates). Output hold is taken from flat timing, since the views hold
-the late clock-to-output only. Every budget is met at every corner.
+without derates). Output hold is taken from flat timing, since the views
+hold the late clock-to-output only. Every budget is met at every corner in
+both revisions. The ECO revision's hold slack is about 5 ps less than the
+base's throughout, since its SDC adds 5 ps of hold uncertainty.
 
-======================= ================ ================ ================
-Interface               SS               TT               FF
-======================= ================ ================ ================
-request inputs          366.7 / 80.4     453.3 / 51.0     499.9 / 35.4
-result ``tready``       152.4 / 103.3    295.8 / 63.6     376.7 / 39.7
-AXI4-Lite inputs        391.5 / 70.0     583.1 / 47.7     687.8 / 30.9
-scan inputs             385.0 / 58.2     439.0 / 40.7     468.4 / 30.0
-request ``tready``      253.3 / 195.9    319.8 / 145.4    355.9 / 116.5
-result outputs          317.1 / 81.6     372.0 / 56.0     402.1 / 40.3
-AXI4-Lite outputs       844.7 / 91.7     902.4 / 61.4     935.6 / 43.9
-scan outputs            210.7 / 115.6    326.8 / 79.0     392.2 / 57.8
-======================= ================ ================ ================
+======================= ======== ================ ================ ================
+Interface               Revision SS               TT               FF
+======================= ======== ================ ================ ================
+request inputs          base     387.9 / 89.0     458.6 / 51.2     496.6 / 32.0
+                        ECO      388.4 / 84.0     459.3 / 46.6     497.1 / 27.1
+result ``tready``       base     105.4 / 117.5    262.4 / 72.3     349.4 / 43.5
+                        ECO      90.8 / 113.2     249.8 / 68.2     339.4 / 39.2
+AXI4-Lite inputs        base     399.5 / 47.1     588.1 / 35.4     691.9 / 26.7
+                        ECO      399.3 / 42.1     587.9 / 30.5     691.8 / 21.7
+scan inputs             base     427.4 / 60.9     473.3 / 44.4     494.2 / 34.1
+                        ECO      427.4 / 56.0     473.9 / 39.9     494.6 / 29.1
+request ``tready``      base     310.4 / 200.5    369.0 / 139.0    402.6 / 102.8
+                        ECO      309.9 / 195.5    368.3 / 133.6    402.1 / 97.6
+result outputs          base     320.9 / 156.2    373.0 / 111.6    402.0 / 85.4
+                        ECO      321.1 / 150.5    372.9 / 105.6    402.0 / 79.7
+AXI4-Lite outputs       base     857.5 / 134.8    912.5 / 91.5     943.9 / 66.7
+                        ECO      857.5 / 129.8    912.6 / 86.4     943.9 / 61.6
+scan outputs            base     149.3 / 296.7    279.3 / 213.1    351.2 / 164.0
+                        ECO      149.9 / 290.3    279.4 / 206.5    351.5 / 157.9
+======================= ======== ================ ================ ================
 
 6.5 Skew between the clock ports
 --------------------------------
@@ -292,28 +308,32 @@ of boundary skew added to their uncertainty both ways (section 2), and the
 views do not contain them. ``lite_clk`` may arrive at its port later than
 ``clk`` by up to 20 ps plus the smaller of the ``clk`` to ``lite_clk`` hold
 slack and the ``lite_clk`` to ``clk`` setup slack, and earlier by up to 20 ps
-plus the smaller of the other two. The worst slack of these paths on run
-full1 (flat, with derates, without driving cells) and the skew that follows
-are listed below.
+plus the smaller of the other two. The worst slack of these paths in each
+revision's views (flat, with derates, without driving cells) and the skew
+that follows are listed below. ``make check-views`` fails when either side
+allows less than 20 ps.
 
-====== ================== ================== ===========================
-Corner ``clk`` to         ``lite_clk`` to    ``lite_clk`` relative to
-       ``lite_clk`` (ps)  ``clk`` (ps)       ``clk`` (ps)
-       setup / hold       setup / hold       
-====== ================== ================== ===========================
-SS     520.6 / -15.3      103.7 / 98.4       -118.4 to +4.7
-TT     646.6 / -7.6       352.2 / 46.6       -66.6 to +12.4
-FF     718.0 / -7.2       495.9 / 16.4       -36.4 to +12.8
-====== ================== ================== ===========================
+====== ======== ================== ================== ===========================
+Corner Revision ``clk`` to         ``lite_clk`` to    ``lite_clk`` relative to
+                ``lite_clk`` (ps)  ``clk`` (ps)       ``clk`` (ps)
+                setup / hold       setup / hold
+====== ======== ================== ================== ===========================
+SS     base     478.8 / 64.4       90.5 / 102.5       -122.5 to +84.4
+       ECO      480.4 / 59.6       90.6 / 97.4        -117.4 to +79.6
+TT     base     631.1 / 29.8       349.6 / 47.3       -67.3 to +49.8
+       ECO      632.0 / 24.9       349.7 / 42.1       -62.1 to +44.9
+FF     base     718.5 / 8.3        498.8 / 15.6       -35.6 to +28.3
+       ECO      719.1 / 3.5        498.9 / 10.4       -30.4 to +23.5
+====== ======== ================== ================== ===========================
 
-On run full1 the chip must therefore bring ``lite_clk`` to the slice between
-36.4 ps before and 4.7 ps after ``clk``, not within the 20 ps both ways that
-section 2 asks for. The late side is set by the hold check from ``clk`` into
-``u_update_unit.u_registers.drain_busy_copy`` at every corner, and the early
-side at FF by the hold check from ``lite_clk`` into the node bank SRAM's
-write data (``u_walk_core.g_bank[6].u_bank.u_sram.u_macro/wd_in[206]``),
-which rests on the typical SRAM view. The slice is not signed off, and these
-figures will move with the ECO revision.
+The chip must therefore bring ``lite_clk`` to the slice between 30.4 ps
+before and 23.5 ps after ``clk`` for the ECO revision, and between 35.6 ps
+before and 28.3 ps after for the base, which covers the 20 ps both ways of
+section 2. Both sides are set at FF: the late side by the hold check from
+``clk`` into ``u_update_unit.u_registers.read_high[12]``, and the early side
+by the hold check from ``lite_clk`` into ``u_update_unit.u_command.result_index[4]``.
+The views of run full1, before the closure stage, allowed only 4.7 ps on
+the late side.
 
 6.6 Checks of the views
 -----------------------
@@ -338,11 +358,14 @@ figures will move with the ECO revision.
   flat timing of the same session without derates, and is not negative.
   Output hold is compared one way only, since the view holds the late
   clock-to-output. On run full1 every other pair agreed to 0.0 ps.
+- At every corner the crossings between the two clocks leave at least
+  20 ps of skew between the clock ports both ways (section 6.5).
 
 ``make check-views-fails`` runs the same checks on broken copies of the
 views and passes only if each is refused: a fast view with the slow
 clock-to-output, setup checks lengthened by 25 ps as a driving cell makes
-them, a missing pin, an M7 obstruction in a band, a missed budget, a missing
+them, a missing pin, an M7 obstruction in a band, a missed budget, a
+crossing hold slack that leaves less than 20 ps of port skew, a missing
 view, an abstract without a scan input and a netlist with an unknown cell.
 
 Not checked: each port alone, since flat timing is compared by interface,
@@ -383,7 +406,7 @@ transition limit, so port budgets, drivers, loads, derates and exceptions
 are the same in both revisions. The 90 ps limit is set on data paths, but
 with propagated clocks the timer applies it to every pin of the clock tree
 as well, and the ECO revision may not change the tree. In run eco3's
-sign-off with the ECO SDC, none of the 30 pins over 90 ps at SS is a
+sign-off with the ECO SDC, none of its 30 pins over 90 ps at SS was a
 pin of the clock tree: the base revision's clock splits keep the tree
 under 90 ps.
 
@@ -401,7 +424,8 @@ The count of changed cells leaves out taps, fill and decap cells, since
 the stage removes the fill and decap cells before its repair and places
 them again afterwards, and taps are not touched. The base count is that
 of the base revision's routed standard cells: 85,009 in run closure7, so
-the ECO may change up to 3,400 (run eco3 changed 1,782). Run full1, before
+the ECO may change up to 3,400 (run eco5's five rounds changed 562,
+counting a cell changed in two rounds in each). Run full1, before
 the closure stage, had 90,832.
 
 For integration, the abstract's pins, outline and M7 feedthrough bands,
@@ -428,33 +452,11 @@ the variant ``eco`` with the ECO SDC.
    make check-views REVISION=eco
 
 The base revision's views were written from run closure7's final round
-(the fourth, with capture delays), and ``make check-views`` passed on them
-(205 checks of the views and flat timing, and both read-back sessions). Their clock insertion from the ports, earliest
-to latest, is listed below in ps, beside run closure6's. The port timing
-tables of section 6 are those of run full1.
-
-====== ================= ================= =================
-Corner ``clk``           ``lite_clk``      ``clk``, closure6
-====== ================= ================= =================
-SS     272.2 to 381.4    314.0 to 361.8    274.9 to 383.4
-TT     212.0 to 298.8    239.4 to 276.8    214.1 to 300.2
-FF     177.1 to 250.9    197.5 to 229.4    178.9 to 252.0
-====== ================= ================= =================
-
-The ECO revision's views were written from run eco3 with the ECO SDC, and
-``make check-views REVISION=eco`` passed on them in the same way (205
-checks and both read-back sessions; 86,700 instances in the netlist).
-Their clock insertion, earliest to latest in ps, is listed below; the
-ECO leaves the tree as it is, and its figures differ from the base's by
-the extraction of the nets around the tree.
-
-====== ================= =================
-Corner ``clk``           ``lite_clk``
-====== ================= =================
-SS     274.4 to 384.2    314.0 to 361.4
-TT     213.8 to 300.9    239.4 to 276.4
-FF     178.7 to 252.6    197.6 to 229.0
-====== ================= =================
+(the fourth, with capture delays) and the ECO revision's from run eco5's
+fifth round with the ECO SDC. ``make check-views`` passed on both (208
+checks of the views and flat timing each, and both read-back sessions;
+85,572 instances in the ECO revision's netlist). Section 6 gives their
+clock insertion, port timing and the skew allowed between the clock ports.
 
 7.3 Known misses
 ----------------

@@ -198,4 +198,38 @@ minutes at 6.7 GB:
 The two pins over 90 ps (``place56695/A`` and ``place56690/A``, both
 92.01 ps) belong to another net routed again around its changes, so the
 round moved the miss and did not remove it. A fifth round with the same
-settings ran on its result (commit 5b09cb4, variant ``eco``).
+settings ran on its result (commit 5b09cb4, variant ``eco``). It inserted
+2 buffers on the 2 nets over its 86.4 ps aim and routed 3 nets and 5
+neighbours again in 2.2 minutes at 4.4 GB:
+
+.. code-block:: text
+
+   closure: after  setup WNS     2.3 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: after  hold WNS     6.3 ps at SS,     0.7 ps at FF, 0 endpoints
+   closure: after  0 slew misses, 0 data nets over 90 ps at SS
+   closure: after  hold endpoints at FF, 118 under 5 ps, 567 under 10 ps
+
+This is the ECO revision's database. The flow's final report and GDS on
+it took 13 minutes.
+
+7. Rounds
+=========
+
+The table below gives each round of run eco5: cells changed in the
+round, nets routed again (touched and over changed cells), the stage's
+own figures at its routed result, and the time of its three sessions.
+Setup is at SS and hold at FF with 10 ps of uncertainty.
+
+====== ======= =========== ========= ======== ============== ==========
+Round  Cells   Nets routed Setup     Hold     Pins over      Time (min)
+       changed again                          90 ps at SS
+====== ======= =========== ========= ======== ============== ==========
+first  452     1,965       +5.0 ps   +0.7 ps  18 (97.5 ps)   55.7
+second 76      364         -11.2 ps  +0.7 ps  1 (90.02 ps)   31.3
+third  27      131         +3.6 ps   +0.7 ps  2 (90.04 ps)   23.8
+fourth 5       28          +2.5 ps   +0.7 ps  2 (92.01 ps)   19.6
+fifth  2       8           +2.3 ps   +0.7 ps  0              13.3
+====== ======= =========== ========= ======== ============== ==========
+
+The five rounds and the final report took 2 h 37 min. The rounds' cells
+add up to 562; a cell changed in two rounds counts in each.

@@ -197,8 +197,10 @@ The closure stage repairs slew, setup and hold on the routed database and
 routes again only the nets it touched, as flow variants beside the base:
 `make closure` for the base revision, in four rounds (variants
 `closure_tree`, `closure_ports`, `closure_wires` and `closure`, the last
-being the base revision), and `make closure-eco` for the ECO revision, one
-round with its own SDC and a 4% cap on changed cells. Each round runs in
+being the base revision), and `make closure-eco` for the ECO revision, in
+five rounds with its own SDC and a 4% cap on changed cells (variants
+`eco_repair`, `eco_split`, `eco_setup`, `eco_slew` and `eco`, the last
+being the ECO revision). Each round runs in
 three sessions: `flow/closure.tcl` (clock edits where the round allows
 them, repair, placement of the changed cells, incremental global routing,
 and the untouched routed nets held as fixed special wires),
@@ -213,16 +215,23 @@ fourth round first delays the capture clock of flip-flops short of setup
 whose own paths have room (capture delays, one `BUFx4` per leaf net; the
 end unit's `end_pointer` registers). `make closure-stage CLOSURE_ROUTE=0` stops
 after repair and the change count, and `make closure-fails` shows the
-stage refusing a missing database and a broken cap. A round's detailed
-routing took 6 to 30 minutes on 14 threads at 12 to 26 GB (runs closure2
-to closure7), and the ECO's about 45 minutes on 8 threads at 27 GB (run
-eco3), so no other large job should run beside an ECO routing. `CLOSURE_CORES` sets its threads (8 by default; the runs
-used 14).
+stage refusing a missing database and a broken cap. The ECO's rounds
+leave alone the paths that meet their limits: setup repair has no margin,
+hold repair keeps 10 ps of setup slack, and slew repair aims at 86.4 ps
+and leaves out nets under 90 ps on paths under 25 ps of setup slack.
+Each later round repairs what the round before left on its routed result,
+and a net that slew repair leaves over 90 ps (its routed wire being far
+worse than the estimate that repair buffers from) gets a buffer halfway to
+its slow loads. A round's detailed routing took 6 to 30 minutes on 14
+threads at 12 to 26 GB (runs closure2 to closure7), and the ECO's first
+round 42 minutes on 8 threads at 24.8 GB (run eco5), so no other large job
+should run beside it. `CLOSURE_CORES` sets the threads (14 for the base
+revision's rounds and 8 for the ECO's, as the closing runs used them).
 Detailed routing runs on 14 threads
 (`ROUTE_CORES`), the other stages on 8. The routed picture comes from `$PYTHON_EXE scripts/gds_picture.py GDS PNG`.
 `make signoff` runs the whole flow from a clean checkout to GDS, then
-`make closure` and `make closure-eco`, and signs off both revisions, each
-with `--record` into its own folder: the base revision's closed database
+`make closure` and `make closure-eco`, and signs off both revisions side by
+side, each with `--record` into its own folder: the base revision's closed database
 with `signoff/ucm_slice.toml` and the ECO revision's with
 `signoff/ucm_slice_eco.toml`. The project's own checks run on each
 revision's database (`check-floorplan-final`, `netlist-scan-shift`,
@@ -239,6 +248,6 @@ SDCs) from the variant `closure` (or `eco`) with a copy of its routed
 database to `build/views/REVISION`, and `make views-revisions` builds and
 checks both. `make check-views` reads them back, and `make
 check-views-fails` refuses broken copies. The integration notes, section
-6, describe the views and their figures for run full1, and section 7.2
-the clock insertion of both revisions' views (runs closure7 and eco3,
-both built and checked).
+6, describe the views and give their clock insertion, port timing and the
+skew allowed between the clock ports for both revisions (runs closure7 and
+eco5, both built and checked).
