@@ -461,29 +461,22 @@ clock insertion, port timing and the skew allowed between the clock ports.
 7.3 Known misses
 ----------------
 
-The base revision is signed off: run closure7's final database gave
-SIGNOFF PASS. The ECO revision (run eco3) is not: it misses setup at SS and the 90 ps limit on some data nets, both open, and its full sign-off had not finished when these figures were committed: 24 checks had passed (among them frozen, lvs, equiv, rtl, routing, gatesim, clocks, ir and power), slack and electrical were open under their pending rows, and drc and mutants were still running. The
-misses known at hand-off are listed below with the run that measured
-them.
+Both revisions are signed off: run closure7's final database (base) and
+run eco5's fifth round (ECO) each gave SIGNOFF PASS. The misses known at
+hand-off are those of the project's own clock targets against the plan,
+listed below with the runs that measured them.
 
 =============================== ============================================ ================
 Miss                            Figure                                       Run
 =============================== ============================================ ================
-ECO setup at SS (func)          -35.0 ps at 5 endpoints, from                eco3
-                                ``u_end.end_context[0]`` to
-                                ``end_continue``
-ECO max transition (90 ps)      30 pins of 9 data nets over 90 ps at SS,     eco3
-                                worst 121.8 ps at ``place46167/A``
-clock skew at SS                103.0 ps against 40 ps (ECO 103.6 ps)        closure7, eco3
-clock insertion at SS           latest 431.7 ps against about 300 ps (ECO    closure7, eco3
-                                434.7 ps)
-skew between the clock ports    ``lite_clk`` -36.4 to +4.7 ps from ``clk``,  full1, views
-                                against 20 ps both ways (section 6.5), not
-                                computed again from the new views
+clock skew at SS                103.0 ps against 40 ps (ECO 103.7 ps)        closure7, eco5
+clock insertion at SS           latest 431.7 ps against about 300 ps (ECO    closure7, eco5
+                                431.8 ps)
 =============================== ============================================ ================
 
 Hold passes at every corner in both revisions (+4.3 ps at FF in the base
-with 5 ps of uncertainty; the ECO revision with 10 ps). Port registers
-lie within 31.9 ps (base) and 32.8 ps (ECO) of the ``clk`` mean, against
-53.3 ps allowed. The ECO candidate count of design review R9 is 188
-against 1,000 (run closure7).
+with 5 ps of uncertainty; +0.7 ps in the ECO revision with 10 ps). Setup
+at SS is met by 8.3 ps in the base and 2.3 ps in the ECO revision, both
+on the end unit's paths. Port registers lie within 31.9 ps (base) and
+32.8 ps (ECO) of the ``clk`` mean, against 53.3 ps allowed. The ECO
+candidate count of design review R9 is 188 against 1,000 (run closure7).

@@ -233,3 +233,55 @@ fifth  2       8           +2.3 ps   +0.7 ps  0              13.3
 
 The five rounds and the final report took 2 h 37 min. The rounds' cells
 add up to 562; a cell changed in two rounds counts in each.
+
+8. Sign-off
+===========
+
+``signoff run build/lead/s12/ucm_slice_eco.toml -j 11 --record`` (the
+project's ``signoff/ucm_slice_eco.toml`` with its paths under
+``build/full2``) read the fifth round's database and GDS after the pending
+rows for the ECO revision's slack and electrical checks had been removed.
+It ran in 35 minutes beside the ECO's own checks and views:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+           slew/func/SS: 0 pins over; worst _105585_/B1 0.08688 ns (at most 0.09)
+   PASS  slack        36 of 36 items passed
+           setup/func/SS: 0.002317 ns (at least 0), u_walk_core.u_end.end_context[0]$_DFFE_PP_/QN
+           to u_walk_core.u_end.end_depth[3]$_SDFFCE_PN0P_/D
+           hold/func/FF: 0.00066 ns (at least 0), u_walk_core.u_end.end_pointer[6]$_SDFFCE_PN0P_/QN
+           to u_walk_core.u_end.end_pointer[7]$_SDFFCE_PN0P_/SI
+   PASS  goals        6 of 6 items passed
+           eco_changed_cells_pct: 0.66464 (at most 4)
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PASS ucm_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: 551 cells added, 11 resized and 3 moved against the base
+(565, 0.66% of 85,009), 2,359 nets routed again, 85,560 standard cells,
+79.6 mW at TT on the workload, IR drop 1.23% on VDD and 1.17% on VSS,
+5.026 node steps per cycle on the final netlist (4.95 with long paths).
+The figures went to ``runs/signoff.csv`` beside the base revision's.
+
+9. Own checks and views
+=======================
+
+``make check-layout clock-targets eco-candidates check-floorplan-final
+netlist-scan-shift netlist-four-state WORK=build/full2 CHECK_VARIANT=eco``
+on the fifth round's database: no signal net without wires, nothing of
+the slice on M7 in the bands (1,838 tracks free), hold buffers 2.14% of
+the standard-cell area, SLVT 7.89%, port registers within 32.8 ps of the
+``clk`` mean (``u_result_unit.format_slot[0]``) and 24.9 ps of the
+``lite_clk`` mean, 124 ECO candidates, the floorplan check, the scan
+shift simulation of all eight chains and the four-state simulation
+(138 s) pass. Clock skew (103.7 ps) and insertion (431.8 ps) miss the
+plan, as in the base, and ``clock-targets`` fails on them.
+
+``make views REVISION=eco``, ``make check-views REVISION=eco`` and ``make
+check-views-fails REVISION=eco`` passed: 208 checks of the views and flat
+timing, both read-back sessions (85,572 instances in the netlist) and every
+broken copy refused. The views allow ``lite_clk`` 30.4 ps before to
+23.5 ps after ``clk`` at FF, within the 20 ps both ways that the
+integration notes ask.

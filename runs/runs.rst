@@ -96,6 +96,12 @@ eco5     round 2,   none   -11.2    -11.2    +0.7   none      0    not read
          routed
 eco5     round 3,   none   +3.6     0.0      +0.7   none      0    not read
          routed
+eco5     round 4,   none   +2.5     0.0      +0.7   none      0    not read
+         routed
+eco5     round 5,   none   +2.3     0.0      +0.7   none      0    not read
+         routed
+eco5     round 5,   func   +2.3     0.0      +0.7   none      0    not read
+         sign-off
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records

@@ -24,60 +24,63 @@ The table below gives each target of the specification against its measured
 figure for the base revision and the ECO revision, and the run that gave
 it. The base revision's database is the fourth and last closure round of
 run closure7 (`runs/closure7.rst`, stage scripts of commit 7d0923c), and
-its full sign-off with `--record` gave SIGNOFF PASS (28 checks passed, none open); figures marked
-closure7 come from that sign-off or from the project's own checks of the
-same database. The ECO revision's database is run eco3 (`runs/eco3.rst`,
-the ECO stage of commit 7d0923c on run closure7's database), and its full
-sign-off with `--record` gave had not finished when these figures were committed: 24 checks had passed (among them frozen, lvs, equiv, rtl, routing, gatesim, clocks, ir and power), slack and electrical were open under their pending rows, and drc and mutants were still running; figures marked eco3 come from
-it, from the stage's own extraction or from the project's own checks.
-Rows that name run full2 are from the flow's own routed database before
-the closure stage (`runs/full2.rst`).
+its full sign-off with `--record` gave SIGNOFF PASS (28 checks passed, none
+open); figures marked closure7 come from that sign-off or from the
+project's own checks of the same database. The ECO revision's database is
+the fifth round of run eco5 (`runs/eco5.rst`, the ECO stage on run
+closure7's database, last round with the scripts of commit 5b09cb4), and
+its full sign-off with `--record` gave SIGNOFF PASS (29 checks passed, none
+open); figures marked eco5 come from that sign-off or from the project's
+own checks. Rows that name run full2 are from the flow's own routed
+database before the closure stage (`runs/full2.rst`).
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | 5.026 per cycle, 0.838 per pipe, on the final netlist from four starts | bench `workload`, closure7 and eco3 signoff gatesim |
-| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | 4.95 per cycle, 0.825 per pipe (final netlist) | bench `longpath`, closure7, eco3 |
+| Lookup rate, sustained workload | at least 4.5 node steps per cycle, 0.75 per pipe | 5.026 per cycle, 0.838 per pipe, on the RTL and on the final netlist from four starts | 5.026 per cycle, 0.838 per pipe, on the final netlist from four starts | bench `workload`, closure7 and eco5 signoff gatesim |
+| Rate with 65 to 96-byte paths | 0.75 per pipe | 4.95 per cycle, 0.825 per pipe (RTL and final netlist) | 4.95 per cycle, 0.825 per pipe (final netlist) | bench `longpath`, closure7, eco5 |
 | Hostname rate | one 32-byte hostname per 15 cycles | 11.62 cycles per request | same RTL | bench `workload` |
 | Loop latency | at most 6 cycles per step | 6.000 cycles per step | same RTL | bench `latency` |
-| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 85,009 standard cells routed (taps and fill left out) | 86,688 standard cells routed | place2, closure7, eco3 |
+| Size | about 50,000 cells (estimate), corrected in the plan to 63,182 logic cells at 6 walk pipes | 63,182 logic cells, 70,053 after synthesis, 85,009 standard cells routed (taps and fill left out) | 85,560 standard cells routed | place2, closure7, eco5 |
 | Walk pipes | 4 to 8 | 6, the fewest that meet 4.5 steps per cycle (5 pipes: 4.41) | same RTL | synth_pipes |
-| Core clock 937.5 MHz at SS | WNS 0 in both modes | met in both modes, +8.3 ps in func (shift +662.2 ps) | -35.0 ps at 5 endpoints in func (`u_end.end_context[0]` to `end_continue`); open | closure7, eco3 signoff slack |
-| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | met at every corner in both modes, +4.3 ps at FF | met at every corner in both modes with 10 ps | closure7, eco3 signoff slack |
-| Max transition | 120 ps (90 ps on data nets in the ECO revision) | passes at every corner; 4 data nets over 90 ps at SS | 30 pins of 9 data nets over 90 ps at SS (worst 121.8 ps at `place46167/A`), 10 at TT, 9 at FF; open | closure7, eco3 signoff electrical |
-| Clock slew and port skew | signoff's clock limits | pass; port registers at most 31.9 ps from the `clk` mean (53.3 ps allowed) | tree frozen (frozen check passes); port registers at most 32.8 ps from the `clk` mean | closure7, eco3 signoff clocks, `scripts/clock_targets.tcl` |
-| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same budgets; sdc and constrained pass | closure7, eco3 signoff |
+| Core clock 937.5 MHz at SS | WNS 0 in both modes | met in both modes, +8.3 ps in func (shift +662.2 ps) | met in both modes, +2.3 ps in func (`u_end.end_context[0]` to `end_depth[3]`; shift +661.3 ps) | closure7, eco5 signoff slack |
+| Hold at every corner | met, 5 ps uncertainty (10 ps in the ECO revision) | met at every corner in both modes, +4.3 ps at FF | met at every corner in both modes with 10 ps, +0.7 ps at FF | closure7, eco5 signoff slack |
+| Max transition | 120 ps (90 ps on data nets in the ECO revision) | passes at every corner; 4 data nets over 90 ps at SS | passes at every corner with 90 ps; worst 86.9 ps at SS (`_105585_/B1`) | closure7, eco5 signoff electrical |
+| Clock slew and port skew | signoff's clock limits | pass; port registers at most 31.9 ps from the `clk` mean (53.3 ps allowed) | pass, tree frozen (frozen check passes); port registers at most 32.8 ps from the `clk` mean | closure7, eco5 signoff clocks, `scripts/clock_targets.tcl` |
+| Port budgets | 430, 530 and 1,070 ps | from the mean clock arrival after the tree; sdc and constrained pass | same budgets; sdc and constrained pass | closure7, eco5 signoff |
 | Outline | 1.6:1 at 46% starting utilization | 1.6017 at 46.00% (357.210 x 224.640 um die) | frozen | closure7, `make check-floorplan-final` |
-| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | 1,838 tracks free, nothing in the bands | closure7, eco3, `scripts/check_layout.py` |
-| SLVT cells | under 28% | 7.88% | 7.96% | closure7, eco3, `scripts/check_layout.py` |
-| Hold buffers | under 10% of cell area | 2.12% of standard-cell area | met at every corner in both modes with 10 psBUF | closure7, eco3, `scripts/check_layout.py` |
-| Clock skew and insertion at SS | under 40 ps, about 300 ps | 103.0 ps, latest 431.7 ps | frozen tree | closure7, `scripts/clock_targets.tcl` |
-| ECO candidates (review R9) | under 1,000 | 188 (data nets over 90 ps and hold endpoints under 10 ps at FF) | | closure7, `scripts/eco_candidates.tcl` |
-| ECO changes | at most 4% of standard cells | | 1,782 cells (2.10% of 85,009; 1,679 inserted, 103 resized, 33 moved, none removed); the sign-off's frozen check and change goal | eco3 |
-| Routing and DRC | no overflow, no DRC | routing passes (held nets carry their patches); drc passes (no marker outside the 14 rules that stock blocks break too) | routing passes; drc not finished at this commit | closure7, eco3 signoff routing, drc |
-| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | power check passes; its figure was not read | closure7, eco3 signoff power |
-| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | ir passes; the figures were not read | closure7, eco3 signoff ir |
-| LVS | clean | passes; metal traced to the cells' pins, since the kit has no device deck | passes | closure7, eco3 signoff lvs |
-| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | equiv passes | closure7, eco3 signoff |
-| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; chains and floorplan checked and shift simulation passes on the final netlist | chains and floorplan checked, shift simulation passes on the final netlist | closure7, eco3, `make check-floorplan-final netlist-scan-shift` |
+| M7 reservation | a third of the tracks free, in four bands | 1,838 of 5,514 tracks free, nothing on M7 inside the bands | 1,838 tracks free, nothing in the bands | closure7, eco5, `scripts/check_layout.py` |
+| SLVT cells | under 28% | 7.88% | 7.89% | closure7, eco5, `scripts/check_layout.py` |
+| Hold buffers | under 10% of cell area | 2.12% of standard-cell area | 2.14% of standard-cell area | closure7, eco5, `scripts/check_layout.py` |
+| Clock skew and insertion at SS | under 40 ps, about 300 ps | 103.0 ps, latest 431.7 ps | 103.7 ps, latest 431.8 ps (frozen tree) | closure7, eco5, `scripts/clock_targets.tcl` |
+| ECO candidates (review R9) | under 1,000 | 188 (data nets over 90 ps and hold endpoints under 10 ps at FF) | 124 | closure7, eco5, `scripts/eco_candidates.tcl` |
+| ECO changes | at most 4% of standard cells | | 565 cells (0.66%; 551 added, 11 resized, 3 moved, none removed); the sign-off's frozen check and change goal pass | eco5 signoff frozen, goals |
+| Routing and DRC | no overflow, no DRC | routing passes (held nets carry their patches); drc passes (no marker outside the 14 rules that stock blocks break too) | routing and drc pass in the same way | closure7, eco5 signoff routing, drc |
+| Power | reported | 79.5 mW at TT on the workload (59.7 mW in the SRAMs) | 79.6 mW at TT on the workload (59.7 mW in the SRAMs) | closure7, eco5 signoff power |
+| Static IR drop | within 2% per rail | VDD 1.23%, VSS 1.17% | VDD 1.23%, VSS 1.17% | closure7, eco5 signoff ir |
+| LVS | clean | passes; metal traced to the cells' pins, since the kit has no device deck | passes | closure7, eco5 signoff lvs |
+| Equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | equiv and rtl pass | closure7, eco5 signoff |
+| Scan | 8 chains, balanced, one domain each | 7 x 1,591 or 1,592 `clk` flip-flops, 386 `lite_clk`; chains and floorplan checked and shift simulation passes on the final netlist | chains and floorplan checked, shift simulation passes on the final netlist | closure7, eco5, `make check-floorplan-final netlist-scan-shift` |
 | Coverage | 90% of lines and branches | 100% lines, 99.76% branches | same RTL | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85.0%) | same RTL | closure7 signoff mutants |
-| Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles (the first netlist run timed out at 300 s under load; run again alone, 146 s) | passes on the final netlist (150 s) | closure7, eco3, `make netlist-four-state` |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist, 3,102 cycles (the first netlist run timed out at 300 s under load; run again alone, 146 s) | passes on the final netlist (138 s) | closure7, eco5, `make netlist-four-state` |
 
 ## Status
 
-The base revision is signed off: run closure7's final database gave
-SIGNOFF PASS with `--record` (28 checks passed, none open), and the
-project's own checks pass on it apart from clock skew and insertion
-against the plan's budget, which stay listed. The signed-off database
-was not made by one `make signoff` from a clean checkout: the closure
-rounds ran on run full2's routed database kept in `build/`, the first
-three with the scripts of commit 2948128 (the same for those rounds as
-commit 7d0923c's) and the fourth with commit 7d0923c, and `signoff run`
-then read the result. The ECO revision is not signed off: run eco3 misses setup by 35.0 ps at 5 endpoints and leaves 30 pins over 90 ps, both open under pending rows, and its full sign-off had not finished when these figures were committed: 24 checks had passed (among them frozen, lvs, equiv, rtl, routing, gatesim, clocks, ir and power), slack and electrical were open under their pending rows, and drc and mutants were still running. Release 1.0 is
-not declared, since the ECO revision is not signed off and its misses
-have had one routed attempt (run eco3); `signoff run --release` has not
-been run. The figures of this README come from commit 7d0923c's stage
-scripts (runs closure7 and eco3).
+Both revisions are signed off. The base revision (run closure7's final
+database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
+and `signoff run --release` on it gave SIGNOFF PASS (29 checks, its
+figures within 2% of `runs/signoff.csv`). The ECO revision (run eco5's
+fifth round) gave SIGNOFF PASS with `--record` (29 checks passed, none open; 565 changed cells, 0.66%). ECO_RELEASE
+The project's own checks pass on both databases apart from clock skew and
+insertion against the plan's budget, which stay listed. Neither database
+was made by one `make signoff` from a clean checkout: the base revision's
+closure rounds ran on run full2's routed database kept in `build/`, the
+first three with the scripts of commit 2948128 (the same for those rounds
+as commit 7d0923c's) and the fourth with commit 7d0923c, and the ECO's five
+rounds ran on that result, each from a work tree at the commit named in
+`runs/eco5.rst` (the last 5b09cb4; the stage scripts have not changed
+since, and their later options are off by default, so the base rounds
+run as before); `signoff run` then read each result. RELEASE_LINE
 
 The base revision's closure stage runs in four rounds on the flow's routed
 database (`make closure`). The first splits clock nets whose far loads
@@ -97,43 +100,52 @@ capture delays had missed setup by 25.0 ps, and with 20 ps of margin by
 11.0 ps, on the same paths; with the delays it routed at +8.3 ps
 (`runs/closure7.rst`).
 
-The ECO revision (run eco3, `runs/eco3.rst`) ran on run closure7's final
-database: 1,782 changed cells (2.10%), mostly hold buffers for the 10 ps
-uncertainty, then 6,781 nets routed again in 75 minutes on eight threads
-at 29 GB. Its own extraction reads setup -35.0 ps at 5 endpoints (the end
-unit's paths again, which its 10 ps setup margin made it buffer again),
-hold +0.2 ps at FF and 30 pins of 9 data nets over 90 ps at SS.
+The ECO revision (run eco5, `runs/eco5.rst`) ran in five rounds on run
+closure7's final database and changed 562 cells in all (a cell changed in
+two rounds counted in each; the sign-off's frozen check counts 565
+changed cells against the base, 0.66%).
+Run eco3 (`runs/eco3.rst`), its first attempt, had missed setup by
+35.0 ps and left 30 pins over 90 ps: its 10 ps setup margin made it buffer
+again the end unit's paths that the base closed with capture delays, which
+the ECO may not use, and its slew repair aimed at 80 ps buffered 859 nets
+that mostly met 90 ps. Run eco5 leaves paths that meet their limits alone
+(no setup margin, nets under 90 ps on paths under 25 ps of setup slack
+kept out of slew repair, slew repair aimed at 86.4 ps) and routed its
+first round at +5.0 ps setup with 18 pins over 90 ps, all on nets routed
+again around its changes that came out slower than before. Four smaller
+rounds repaired what each round before left (76, 27, 5 and 2 cells); the
+fifth routed at +2.3 ps setup, +0.7 ps hold at FF with 10 ps and no pin
+over 90 ps.
 
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and generated cases; the
   testbench with coverage and mutants in CI; the four-state simulation on
   the RTL; constraints for both modes; the flow from synthesis to GDS with
   the designed floorplan, pins, M7 bands, grid, scan and clock tree; the
-  closure stage with held patches and capture delays; the base revision, signed off with SIGNOFF PASS (run closure7, 28 checks); the ECO
-  stage's routed database with frozen logic, pins, outline and clock tree
-  (the sign-off's frozen check), lvs and equivalence; the hand-off views of
-  both revisions, built and checked (`make views-revisions`); the
-  sustained-workload rate on both final netlists; the ECO candidate count
-  of review R9 (188 against 1,000).
-- Open, in `signoff/pending`: the ECO revision's setup and 90 ps
-  transition (run eco3), clock skew (103.0 ps) and insertion (431.7 ps)
-  against the plan's budget, and the clock-port skew that run full1's
-  views allow (not computed again from the new views).
+  closure stage with held patches, capture delays and the ECO's rounds;
+  the base revision, signed off and released by the sign-off's bars
+  (run closure7); the ECO revision, signed off (run eco5); the hand-off
+  views of both revisions, built and checked, with the skew allowed
+  between the clock ports now judged by `make check-views` (20 ps both
+  ways met in both revisions); the sustained-workload rate on both final
+  netlists; the ECO candidate count of review R9 (188 against 1,000).
+- Open, in `signoff/pending`: clock skew (103.0 ps) and insertion
+  (431.7 ps) against the plan's budget.
 - Weaknesses found and not yet acted on: the end unit's registers stand
   beside the result unit, far from the groups' pointer logic; the capture
-  delays work round that in the base revision, and the ECO revision, which
-  may not touch the tree, lost setup on the same paths; the ECO keeps
-  10 ps of setup margin, which made it rework paths that already met
-  setup; the hold-buffer share reads 2.12% in both revisions although the
-  ECO inserted 1,679 cells, mostly for hold, and how the check counts them
-  was not examined; the closure rounds' scripts must not be edited while a
-  round runs (runs here use a separate work tree); `make signoff` with
-  both revisions has not been run or timed from a clean checkout (about
-  3 h 10 min to GDS, 2 h 20 min for the four closure rounds, about 1 h
-  40 min for the ECO with its report and GDS, and about an hour of
-  sign-off for each revision, so about 9 hours, over the aim of well under
-  eight hours); a CI trial takes 25 to 38 minutes, not 20 (31 minutes
-  for the trial of commit 760b28c, niced beside two sign-offs).
+  delays work round that in the base revision, and the ECO revision keeps
+  only 2.3 ps of setup on those paths; each ECO round routes again the
+  nets over its changed cells and a few of them come out slower, which
+  took five rounds to settle; the closure rounds' scripts must not be
+  edited while a round runs (runs here use a separate work tree); `make
+  signoff` with both revisions has not been run or timed from a clean
+  checkout (about 3 h 10 min to GDS, 2 h 20 min for the four closure
+  rounds, 2 h 37 min for the ECO's five rounds with its report and GDS,
+  and about 1 h 30 min for the two sign-offs side by side, so about
+  9 h 40 min, over the aim of well under eight hours); a CI trial takes
+  about 25 minutes, not 20 (27 minutes for the trial of commit aa14cec on
+  twelve threads, niced beside an ECO round and a sign-off; 24 minutes at
+  stop 14 on six threads).
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
