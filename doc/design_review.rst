@@ -102,7 +102,9 @@ covers it. Testbench runs are named by their ``+test`` argument.
        After the base revision's second closure round (run closure3, signed
        off): 18 data nets, no clock net and 196 hold endpoints (3 under
        5 ps), 214 in all. The ECO's repair on the third round's result
-       changed 1,817 cells, 2.14% of 84,962 (run eco1, estimate).
+       changed 1,817 cells, 2.14% of 84,962 (run eco1, estimate). On the
+       signed-off base (run closure7) the count is 188, and the signed-off
+       ECO revision changed 565 cells, 0.66% of 85,009 (run eco5, sign-off).
    * - R10
      - The macros obstruct M1 to M4, so crossbar buses on M4 cannot pass over
        them.

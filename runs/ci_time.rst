@@ -123,3 +123,44 @@ Makefile's closure targets and documents; no trial ran on them.
 The trial of commit 1134850, the first with the four-round closure stage
 (which CI does not run), passed in 32 min 22 s at nice 5 beside the
 closure stage's repair and detailed routing on 14 threads.
+
+6. Twelve threads
+=================
+
+``make ci`` now gives the flow eight threads and the function checks four
+beside it, and runs the early sign-off on four threads beside the scan
+shift simulation and the floorplan checks as three parallel parts, so CI
+uses twelve of the 15 cores at most. The five placement databases are the
+same, bit for bit, on eight threads as on four (a placement run of commit
+760b28c on eight threads, compared by checksum with that commit's CI
+trial on four):
+
+.. code-block:: text
+
+   3_1_place_gp_skip_io             131            973 69da27a71eff7d27c2e2
+   3_3_place_gp                     498           1558 21e332e65e708796d52a
+   3_5_place_dp                     118           1477 d5ac7a52db79a3b594a4
+
+The trial of commit aa14cec passed in 27 min 12 s at nice 10, beside the
+ECO's third round (repair, then detailed routing on eight threads) and
+the base revision's release sign-off on four. Its step times:
+
+=============================================== =========
+Step                                            aa14cec
+=============================================== =========
+Function checks (-j 4)                          8:14
+Synthesis                                       3:28
+Floorplan                                       1:52
+Placement                                       17:01
+3_3 timing-driven global placement              9:58
+Checks of the placed database, in parallel      3:45
+Total                                           27:12
+=============================================== =========
+
+The checks of the placed database took 3 min 45 s against about 6
+minutes before. Timing-driven global placement took about as long on eight
+threads as on four (9 min 58 s here, 9 min 39 s in the trial of commit
+760b28c, both under load), since most of its time goes to the timing
+passes between its iterations. The total is still set by the flow's
+placement, and the aim of 20 minutes is not reached. The CI run of the
+landing before this change took 24 min 20 s on six threads.
