@@ -461,8 +461,9 @@ clock insertion, port timing and the skew allowed between the clock ports.
 7.3 Known misses
 ----------------
 
-Both revisions are signed off: run closure7's final database (base) and
-run eco5's fifth round (ECO) each gave SIGNOFF PASS. The misses known at
+Both revisions are signed off and released: run closure7's final database
+(base) and run eco5's fifth round (ECO) each gave SIGNOFF PASS, with
+``--record`` and with ``--release``. The misses known at
 hand-off are those of the project's own clock targets against the plan,
 listed below with the runs that measured them.
 

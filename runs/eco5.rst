@@ -265,6 +265,12 @@ Its figures: 551 cells added, 11 resized and 3 moved against the base
 5.026 node steps per cycle on the final netlist (4.95 with long paths).
 The figures went to ``runs/signoff.csv`` beside the base revision's.
 
+``signoff run build/lead/s12/ucm_slice_eco.toml -j 12 --release`` then ran
+on the same database in 35 minutes and gave SIGNOFF PASS (30 checks, the
+record check's 28 figures within 2% of ``runs/signoff.csv``). The base
+revision's ``--release`` run (run closure7's database, four threads)
+gave SIGNOFF PASS with 29 checks.
+
 9. Own checks and views
 =======================
 

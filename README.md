@@ -70,7 +70,9 @@ Both revisions are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
 and `signoff run --release` on it gave SIGNOFF PASS (29 checks, its
 figures within 2% of `runs/signoff.csv`). The ECO revision (run eco5's
-fifth round) gave SIGNOFF PASS with `--record` (29 checks passed, none open; 565 changed cells, 0.66%). ECO_RELEASE
+fifth round) gave SIGNOFF PASS with `--record` (29 checks passed, none
+open; 565 changed cells, 0.66%), and `signoff run --release` on it gave
+SIGNOFF PASS (30 checks, its figures within 2% of the record).
 The project's own checks pass on both databases apart from clock skew and
 insertion against the plan's budget, which stay listed. Neither database
 was made by one `make signoff` from a clean checkout: the base revision's
@@ -80,7 +82,15 @@ as commit 7d0923c's) and the fourth with commit 7d0923c, and the ECO's five
 rounds ran on that result, each from a work tree at the commit named in
 `runs/eco5.rst` (the last 5b09cb4; the stage scripts have not changed
 since, and their later options are off by default, so the base rounds
-run as before); `signoff run` then read each result. RELEASE_LINE
+run as before); `signoff run` then read each result.
+
+Release 1.0 is declared for both revisions. Its figures come from the
+databases of runs closure7 (stage scripts of commit 7d0923c) and eco5
+(stage scripts of commit 5b09cb4), signed off and released by the commands
+above, and from the project's own checks on them; commit b4dd3d5 added
+the ECO revision's recorded figures to `runs/signoff.csv` beside the
+base's. One `make signoff` from a clean checkout has not rebuilt them
+(see below).
 
 The base revision's closure stage runs in four rounds on the flow's routed
 database (`make closure`). The first splits clock nets whose far loads
@@ -102,7 +112,7 @@ capture delays had missed setup by 25.0 ps, and with 20 ps of margin by
 
 The ECO revision (run eco5, `runs/eco5.rst`) ran in five rounds on run
 closure7's final database and changed 562 cells in all (a cell changed in
-two rounds counted in each; the sign-off's frozen check counts 565
+two rounds counted in each; the sign-off counts 565
 changed cells against the base, 0.66%).
 Run eco3 (`runs/eco3.rst`), its first attempt, had missed setup by
 35.0 ps and left 30 pins over 90 ps: its 10 ps setup margin made it buffer
@@ -123,8 +133,8 @@ over 90 ps.
   the RTL; constraints for both modes; the flow from synthesis to GDS with
   the designed floorplan, pins, M7 bands, grid, scan and clock tree; the
   closure stage with held patches, capture delays and the ECO's rounds;
-  the base revision, signed off and released by the sign-off's bars
-  (run closure7); the ECO revision, signed off (run eco5); the hand-off
+  the base revision and the ECO revision, each signed off and released
+  by the sign-off's bars (runs closure7 and eco5); the hand-off
   views of both revisions, built and checked, with the skew allowed
   between the clock ports now judged by `make check-views` (20 ps both
   ways met in both revisions); the sustained-workload rate on both final
