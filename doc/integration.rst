@@ -405,10 +405,10 @@ SDC reads the base SDC and changes only the hold uncertainty and the
 transition limit, so port budgets, drivers, loads, derates and exceptions
 are the same in both revisions. The 90 ps limit is set on data paths, but
 with propagated clocks the timer applies it to every pin of the clock tree
-as well, and the ECO revision may not change the tree. In run eco3's
-sign-off with the ECO SDC, none of its 30 pins over 90 ps at SS was a
-pin of the clock tree: the base revision's clock splits keep the tree
-under 90 ps.
+as well, and the ECO revision may not change the tree. In run eco5's
+sign-off with the ECO SDC no pin is over 90 ps at any corner, the clock
+tree's included (worst 86.9 ps at SS): the base revision's clock splits
+keep the tree under 90 ps.
 
 The ECO revision's sign-off compares its final layout with the base
 revision's. Its logic may differ only by sizes, buffers, inverter pairs,
