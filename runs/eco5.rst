@@ -19,15 +19,23 @@ eco4         586816b      setup repair without margin; hold repair keeps
 eco5, first  cda4154      as eco4, and slew repair aims at 86.4 ps (28%
 round                     of 120 ps) and keeps nets that meet 90 ps on
                           paths under 25 ps of setup slack out of repair
-eco5, second 420d6a1      the same settings on the first round's routed
-round                     result, and nets still over 90 ps after slew
-                          repair split by a buffer (variant ``eco``)
+                          (variant ``eco_repair``)
+eco5, second 420d6a1      the same on the first round's routed result, and
+round                     nets still over 90 ps after slew repair split by
+                          a buffer (variant ``eco_split``)
+eco5, third  aa14cec      as the second, with 5 ps of setup margin
+round                     (variant ``eco_setup``)
+eco5, fourth 32a624d      as the second, with no hold margin (variant
+round                     ``eco_slew``)
+eco5, fifth  5b09cb4      as the fourth (variant ``eco``)
+round
 ============ ============ ================================================
 
 Each ran ``make closure-stage`` with the ECO settings from a separate work
-tree, with ``WORK=build/full2`` and eight threads, alone on the machine
-apart from a placement trial beside run eco4 and the base revision's
-release run beside the second round.
+tree, with ``WORK=build/full2`` and eight threads. Run eco4 ran beside a
+placement trial, the second round beside the base revision's release
+sign-off, the third beside that sign-off and a CI trial, and the fourth
+and fifth beside the flow's final report of the round before.
 
 2. Run eco4
 ===========
@@ -57,8 +65,9 @@ taken the paths below zero: most of them sat on nets that already met
 ========================
 
 The first round kept 568 nets out of slew repair (nets under 90 ps on
-paths under 25 ps of setup slack) and aimed at 86.4 ps, below the 3.4 ps
-by which the base's last round routed over its own 90 ps aim.
+paths under 25 ps of setup slack) and aimed at 86.4 ps, 3.6 ps under the
+limit, more than the 3.4 ps by which the base's last round routed over its
+own 90 ps aim.
 
 .. code-block:: text
 
