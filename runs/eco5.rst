@@ -34,8 +34,9 @@ round
 Each ran ``make closure-stage`` with the ECO settings from a separate work
 tree, with ``WORK=build/full2`` and eight threads. Run eco4 ran beside a
 placement trial, the second round beside the base revision's release
-sign-off, the third beside that sign-off and a CI trial, and the fourth
-and fifth beside the flow's final report of the round before.
+sign-off, the third beside that sign-off and a CI trial, the fourth
+beside the end of that trial, and the fifth beside a final report on the
+third round's result, which was stopped once the fifth had routed.
 
 2. Run eco4
 ===========
