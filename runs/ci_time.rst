@@ -164,3 +164,6 @@ threads as on four (9 min 58 s here, 9 min 39 s in the trial of commit
 passes between its iterations. The total is still set by the flow's
 placement, and the aim of 20 minutes is not reached. The CI run of the
 landing before this change took 24 min 20 s on six threads.
+
+The trial of commit d2f634e passed in 23 min 15 s alone on the machine,
+with timing-driven global placement in 8 min 16 s.

@@ -153,9 +153,8 @@ over 90 ps.
   rounds, 2 h 37 min for the ECO's five rounds with its report and GDS,
   and about 1 h 30 min for the two sign-offs side by side, so about
   9 h 40 min, over the aim of well under eight hours); a CI trial takes
-  about 25 minutes, not 20 (27 minutes for the trial of commit aa14cec on
-  twelve threads, niced beside an ECO round and a sign-off; 24 minutes at
-  stop 14 on six threads).
+  23 min 15 s, not 20 (the trial of commit d2f634e on twelve threads,
+  alone on the machine; 24 min 20 s at the landing before on six).
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
