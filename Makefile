@@ -41,7 +41,7 @@ UNMATCHED    = grep -HE "WARNING STA-0(366|363|349|361|351|354|138)\]" $(1) && \
                  { echo "constraint names an object that does not exist"; exit 1; } || true
 
 .PHONY: ci-place synth floorplan place cts grt route finish gds check-floorplan check-floorplan-fails \
-        unmatched-fails early clean
+        unmatched-fails early clean signoff-steps-test
 
 # The CI stage: the flow through placement and the checks on its result
 ci-place:
@@ -150,7 +150,11 @@ ci:
 	$(MAKE) -j 3 -Oline ci-placed $(CI_SETTINGS)
 
 ci-function:
-	$(MAKE) -j 1 model-check four-state four-state-fails unmatched-fails function
+	$(MAKE) -j 1 model-check four-state four-state-fails unmatched-fails signoff-steps-test function
+
+# The resumable runner of make signoff on a throwaway repository
+signoff-steps-test:
+	tests/signoff_steps_test.sh
 
 ci-flow:
 	$(MAKE) -j 1 synth floorplan place
@@ -270,13 +274,20 @@ SIGNOFF_CORES ?= 4
         signoff-revision signoff-command
 
 # Both revisions from a clean checkout: the flow to GDS, the base revision's
-# closure and the ECO on it, then the sign-off of each and the project's own
-# checks
+# closure rounds and the ECO's rounds on it, then the sign-off of each and
+# the project's own checks. The steps run through scripts/signoff_steps.sh,
+# which stamps each finished step with the commit, so that make signoff run
+# again in the same checkout at the same commit goes on from the step that
+# a stop cut short, and logs each step's time to $(WORK_HOME)/steps/times.txt.
+FLOW_STEPS    = synth floorplan place cts grt route finish gds
+CLOSURE_STEPS = closure-round-tree closure-round-ports closure-round-wires closure-round-final \
+                closure-round-finish
+ECO_STEPS     = eco-round-repair eco-round-split eco-round-setup eco-round-slew eco-round-final \
+                eco-round-finish
+SIGNOFF_STEPS = $(FLOW_STEPS) $(CLOSURE_STEPS) $(ECO_STEPS) signoff-checks
+
 signoff:
-	$(MAKE) flow-to-gds
-	$(MAKE) closure
-	$(MAKE) closure-eco
-	$(MAKE) signoff-checks
+	scripts/signoff_steps.sh $(WORK_HOME)/steps $(SIGNOFF_STEPS)
 
 flow-to-gds:
 	$(MAKE) synth
@@ -502,7 +513,7 @@ check-views-fails:
 # ==============================================================================
 
 .PHONY: closure closure-eco closure-stage closure-route closure-result closure-finish closure-fails \
-        eco-candidates-closure
+        eco-candidates-closure $(CLOSURE_STEPS) $(ECO_STEPS)
 
 # Each revision is a flow variant of its own beside the base, which it reads
 # and never writes. The ECO revision adds its own SDC and a cap on changed
@@ -574,10 +585,25 @@ CLOSURE_ROUND_FINAL = CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_
                       CLOSURE_CAPTURE_DELAYS=1
 
 closure:
+	$(MAKE) closure-round-tree
+	$(MAKE) closure-round-ports
+	$(MAKE) closure-round-wires
+	$(MAKE) closure-round-final
+	$(MAKE) closure-round-finish
+
+closure-round-tree:
 	$(MAKE) closure-stage CLOSURE_VARIANT=closure_tree
+
+closure-round-ports:
 	$(MAKE) closure-stage $(CLOSURE_ROUND_PORTS)
+
+closure-round-wires:
 	$(MAKE) closure-stage $(CLOSURE_ROUND_WIRES)
+
+closure-round-final:
 	$(MAKE) closure-stage $(CLOSURE_ROUND_FINAL)
+
+closure-round-finish:
 	$(MAKE) closure-finish
 
 # The ECO revision starts from the closed base revision and keeps 2 ps of
@@ -626,11 +652,29 @@ ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_slew/6_1_fill.odb
 
 closure-eco:
+	$(MAKE) eco-round-repair
+	$(MAKE) eco-round-split
+	$(MAKE) eco-round-setup
+	$(MAKE) eco-round-slew
+	$(MAKE) eco-round-final
+	$(MAKE) eco-round-finish
+
+eco-round-repair:
 	$(MAKE) closure-stage $(ECO_ROUND_REPAIR)
+
+eco-round-split:
 	$(MAKE) closure-stage $(ECO_ROUND_SPLIT)
+
+eco-round-setup:
 	$(MAKE) closure-stage $(ECO_ROUND_SETUP)
+
+eco-round-slew:
 	$(MAKE) closure-stage $(ECO_ROUND_SLEW)
+
+eco-round-final:
 	$(MAKE) closure-stage $(ECO_ROUND_FINAL)
+
+eco-round-finish:
 	$(MAKE) closure-finish $(ECO_ROUND_FINAL)
 
 # Three sessions: repair and placement, detailed routing of the touched nets

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff_steps_test.sh: scripts/signoff_steps.sh on a throwaway repository
+# ==============================================================================
+# Three make targets append their names to a log. The runner must run them in
+# order and stamp them; skip them when run again at the same commit; go on
+# from a step whose stamp is gone and run every step after it; stop at a
+# failing step without stamping it; skip nothing with uncommitted changes;
+# and run every step again at a new commit. Each case that the runner gets
+# wrong is printed and the test fails.
+set -uo pipefail
+
+runner=$(cd "$(dirname "$0")/.." && pwd)/scripts/signoff_steps.sh
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+cd "$work" || exit 1
+
+git init -q . && git config user.email test@example.invalid && git config user.name test
+printf 'steps\n' > .gitignore
+cat > Makefile <<'EOF'
+a b c:
+	@echo $@ >> steps/log
+	@test "$@" != "$(FAIL)"
+EOF
+git add . && git commit -q -m one
+
+failures=0
+expect() {
+  local name=$1 want=$2 got
+  got=$(cat steps/log 2>/dev/null | tr '\n' ' ' | sed 's/ $//')
+  if [ "$got" != "$want" ]; then
+    echo "FAIL $name: ran '$got', expected '$want'"
+    failures=$((failures + 1))
+  else
+    echo "ok   $name: ran '$got'"
+  fi
+  rm -f steps/log
+}
+mkdir -p steps
+
+"$runner" steps a b c > /dev/null;            expect "first run" "a b c"
+"$runner" steps a b c > /dev/null;            expect "same commit" ""
+rm steps/b
+"$runner" steps a b c > /dev/null;            expect "stamp of b gone" "b c"
+rm steps/a
+FAIL=b "$runner" steps a b c > /dev/null && { echo "FAIL failing step: runner returned 0"; failures=$((failures + 1)); }
+                                              expect "b fails" "a b"
+"$runner" steps a b c > /dev/null;            expect "after the failure" "b c"
+touch untracked
+"$runner" steps a b c > /dev/null;            expect "uncommitted file" "a b c"
+"$runner" steps a b c > /dev/null;            expect "still uncommitted" "a b c"
+git add untracked && git commit -q -m two
+"$runner" steps a b c > /dev/null;            expect "new commit" "a b c"
+"$runner" steps a b c > /dev/null;            expect "new commit again" ""
+grep -c " exit 0 commit " steps/times.txt > /dev/null || { echo "FAIL no times logged"; failures=$((failures + 1)); }
+
+if [ "$failures" -ne 0 ]; then
+  echo "signoff steps: $failures case(s) failed"
+  exit 1
+fi
+echo "signoff steps: all cases passed"
