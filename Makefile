@@ -271,23 +271,32 @@ SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_CORES ?= 4
 
 .PHONY: signoff flow-to-gds signoff-checks signoff-base-checks signoff-eco-checks signoff-flow-checks \
-        signoff-revision signoff-command
+        signoff-revision signoff-command signoff-eco-last
 
 # Both revisions from a clean checkout: the flow to GDS, the base revision's
-# closure rounds and the ECO's rounds on it, then the sign-off of each and
-# the project's own checks. The steps run through scripts/signoff_steps.sh,
+# closure rounds and the ECO's rounds on it, the sign-off of each and the
+# project's own checks. The steps run through scripts/signoff_steps.sh,
 # which stamps each finished step with the commit, so that make signoff run
 # again in the same checkout at the same commit goes on from the step that
 # a stop cut short, and logs each step's time to $(WORK_HOME)/steps/times.txt.
-FLOW_STEPS    = synth floorplan place cts grt route finish gds
-CLOSURE_STEPS = closure-round-tree closure-round-ports closure-round-wires closure-round-final \
-                closure-round-finish
-ECO_STEPS     = eco-round-repair eco-round-split eco-round-setup eco-round-slew eco-round-final \
-                eco-round-finish
-SIGNOFF_STEPS = $(FLOW_STEPS) $(CLOSURE_STEPS) $(ECO_STEPS) signoff-checks
+# The flow's checks run beside the closure rounds, and the base revision's
+# sign-off and checks beside the ECO's rounds (about 15 GB beside the first
+# round's 25 GB of detailed routing); the ECO revision's sign-off runs last,
+# alone, on ECO_SIGNOFF_CORES threads. The IR feed points come first, since
+# both sign-offs read them. The sign-off's record and the feed points are
+# committed files that the steps write.
+FLOW_STEPS        = synth floorplan place cts grt route finish gds
+CLOSURE_STEPS     = closure-round-tree closure-round-ports closure-round-wires closure-round-final \
+                    closure-round-finish
+ECO_STEPS         = eco-round-repair eco-round-split eco-round-setup eco-round-slew eco-round-final \
+                    eco-round-finish
+SIGNOFF_STEPS     = $(FLOW_STEPS) power-sources bg:signoff-flow-checks $(CLOSURE_STEPS) \
+                    bg:signoff-base-checks $(ECO_STEPS) signoff-eco-last
+ECO_SIGNOFF_CORES ?= 12
 
 signoff:
-	scripts/signoff_steps.sh $(WORK_HOME)/steps $(SIGNOFF_STEPS)
+	scripts/signoff_steps.sh --own runs/signoff.csv --own signoff/ucm_slice.sources.toml \
+	  $(WORK_HOME)/steps $(SIGNOFF_STEPS)
 
 flow-to-gds:
 	$(MAKE) synth
@@ -308,9 +317,9 @@ FLOW_CHECKS = route-usage check-layout-fails timing-targets-fails four-state fou
 
 # Every check runs, and the target fails if any failed. The grid is the base
 # flow's in every variant, so its feed points come from the flow's database.
-# The two revisions' sign-offs run side by side, each on SIGNOFF_CORES
-# threads and about 15 GB; neither runs beside the ECO's detailed routing,
-# which alone takes about 29 GB.
+# Here the two revisions' sign-offs run side by side, each on SIGNOFF_CORES
+# threads and about 15 GB, on databases that exist; make signoff runs the
+# base's beside the ECO's rounds instead.
 signoff-checks:
 	$(MAKE) power-sources
 	$(MAKE) -k -j 3 signoff-base-checks signoff-eco-checks signoff-flow-checks
@@ -328,6 +337,9 @@ signoff-base-checks:
 
 signoff-eco-checks:
 	$(MAKE) signoff-revision REVISION_CONFIG=signoff/ucm_slice_eco.toml CHECK_VARIANT=eco
+
+signoff-eco-last:
+	$(MAKE) signoff-eco-checks SIGNOFF_CORES=$(ECO_SIGNOFF_CORES)
 
 signoff-revision:
 	@test -f $(FINAL_ODB) || { echo "$(REVISION_CONFIG): no database $(FINAL_ODB)"; exit 1; }

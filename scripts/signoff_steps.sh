@@ -2,7 +2,7 @@
 # ==============================================================================
 # signoff_steps.sh: the steps of make signoff in order, resumable
 # ==============================================================================
-# Usage: scripts/signoff_steps.sh STAMP_DIR STEP...
+# Usage: scripts/signoff_steps.sh [--own PATH]... STAMP_DIR STEP...
 #
 # Each STEP is a make target of this checkout, run as `make STEP` in the
 # current folder. A step that succeeds gets a stamp in STAMP_DIR holding the
@@ -12,16 +12,28 @@
 # signoff that a stop cut short goes on from the step it was in, and a
 # changed commit runs every step. A checkout with uncommitted changes to
 # tracked or untracked files (ignored files aside) stamps nothing and skips
-# nothing. Each step's start, end, wall time and exit status are appended to
+# nothing; a committed file that the steps themselves write (--own PATH:
+# the sign-off's record, the IR feed points) does not count as a change.
+# Each step's start, end, wall time and exit status are appended to
 # STAMP_DIR/times.txt, which gives the run's time over several calls.
+#
+# A step written bg:STEP starts in the background beside the steps after
+# it, which do not wait for it and are not run again when it runs; the
+# runner waits for every background step before it returns, also after a
+# failed step, and fails if any of them failed.
 #
 # The sub-make is written out rather than called through $(MAKE), so that
 # make -n signoff prints this line instead of running it; variables given to
 # make on its command line reach the steps through MAKEFLAGS.
 set -uo pipefail
 
+own=()
+while [ "${1:-}" = --own ]; do
+  own+=(":(exclude)$2")
+  shift 2
+done
 if [ $# -lt 2 ]; then
-  echo "usage: $0 STAMP_DIR STEP..." >&2
+  echo "usage: $0 [--own PATH]... STAMP_DIR STEP..." >&2
   exit 2
 fi
 stamps=$1
@@ -32,22 +44,16 @@ commit=$(git rev-parse HEAD 2>/dev/null) || commit=""
 if [ -z "$commit" ]; then
   echo "signoff steps: not a git checkout; every step runs and none is stamped"
 else
-  changes=$(git status --porcelain 2>/dev/null) || { echo "signoff steps: git status failed" >&2; exit 1; }
+  changes=$(git status --porcelain -- . "${own[@]}" 2>/dev/null) || { echo "signoff steps: git status failed" >&2; exit 1; }
   if [ -n "$changes" ]; then
     echo "signoff steps: uncommitted changes; every step runs and none is stamped"
     commit=""
   fi
 fi
 
-running=0
-for step in "$@"; do
-  stamp="$stamps/$step"
-  if [ "$running" = 0 ] && [ -n "$commit" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$commit" ]; then
-    echo "signoff steps: $step done at $commit, skipped"
-    continue
-  fi
-  running=1
-  rm -f "$stamp"
+# Runs one step, logs its time and stamps it on success
+run_step() {
+  local step=$1 start end status
   start=$(date +%s)
   echo "signoff steps: $step started $(date -u -d "@$start" +%FT%TZ)"
   make --no-print-directory "$step"
@@ -58,10 +64,43 @@ for step in "$@"; do
     $((end - start)) "$status" "${commit:-uncommitted}" >> "$stamps/times.txt"
   if [ "$status" -ne 0 ]; then
     echo "signoff steps: $step failed (exit $status) after $((end - start)) s"
-    exit "$status"
+    return "$status"
   fi
   if [ -n "$commit" ]; then
-    echo "$commit" > "$stamp"
+    echo "$commit" > "$stamps/$step"
   fi
   echo "signoff steps: $step done in $((end - start)) s"
+}
+
+# Waits for the background steps; fails if one failed
+background=()
+wait_background() {
+  local pid failed=0
+  for pid in "${background[@]}"; do
+    wait "$pid" || failed=1
+  done
+  background=()
+  return "$failed"
+}
+
+running=0
+for entry in "$@"; do
+  step=${entry#bg:}
+  stamp="$stamps/$step"
+  if [ "$running" = 0 ] && [ -n "$commit" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$commit" ]; then
+    echo "signoff steps: $step done at $commit, skipped"
+    continue
+  fi
+  rm -f "$stamp"
+  if [ "$step" != "$entry" ]; then
+    run_step "$step" &
+    background+=($!)
+    continue
+  fi
+  running=1
+  if ! run_step "$step"; then
+    wait_background
+    exit 1
+  fi
 done
+wait_background || { echo "signoff steps: a background step failed"; exit 1; }

@@ -6,8 +6,11 @@
 # order and stamp them; skip them when run again at the same commit; go on
 # from a step whose stamp is gone and run every step after it; stop at a
 # failing step without stamping it; skip nothing with uncommitted changes;
-# and run every step again at a new commit. Each case that the runner gets
-# wrong is printed and the test fails.
+# and run every step again at a new commit. A committed file that the steps
+# write counts as a change unless given with --own, and only that file. A background step (bg:d, which
+# sleeps a second) must not hold up the steps after it, must be waited for,
+# must fail the run when it fails and then run alone when run again. Each
+# case that the runner gets wrong is printed and the test fails.
 set -uo pipefail
 
 runner=$(cd "$(dirname "$0")/.." && pwd)/scripts/signoff_steps.sh
@@ -18,7 +21,8 @@ cd "$work" || exit 1
 git init -q . && git config user.email test@example.invalid && git config user.name test
 printf 'steps\n' > .gitignore
 cat > Makefile <<'EOF'
-a b c:
+a b c d:
+	@if [ $@ = d ]; then sleep 1; fi
 	@echo $@ >> steps/log
 	@test "$@" != "$(FAIL)"
 EOF
@@ -52,6 +56,27 @@ touch untracked
 git add untracked && git commit -q -m two
 "$runner" steps a b c > /dev/null;            expect "new commit" "a b c"
 "$runner" steps a b c > /dev/null;            expect "new commit again" ""
+echo record > written
+git add written && git commit -q -m three
+"$runner" steps a b c > /dev/null;            expect "third commit" "a b c"
+echo changed > written
+"$runner" steps a b c > /dev/null;            expect "own file not declared" "a b c"
+"$runner" steps a b c > /dev/null;            expect "own file not declared again" "a b c"
+rm steps/a steps/b steps/c 2>/dev/null
+git checkout -q written
+"$runner" steps a b c > /dev/null;            expect "third commit again" "a b c"
+echo changed > written
+"$runner" --own written steps a b c > /dev/null; expect "own file declared" ""
+echo other > untracked
+"$runner" --own written steps a b c > /dev/null; expect "own file and another change" "a b c"
+git checkout -q untracked written
+mkdir -p steps/bg
+"$runner" steps/bg a bg:d c > /dev/null;      expect "background step" "a c d"
+"$runner" steps/bg a bg:d c > /dev/null;      expect "background step again" ""
+rm steps/bg/*
+FAIL=d "$runner" steps/bg a bg:d c > /dev/null && { echo "FAIL failing background step: runner returned 0"; failures=$((failures + 1)); }
+                                              expect "background step fails" "a c d"
+"$runner" steps/bg a bg:d c > /dev/null;      expect "after the background failure" "d"
 grep -c " exit 0 commit " steps/times.txt > /dev/null || { echo "FAIL no times logged"; failures=$((failures + 1)); }
 
 if [ "$failures" -ne 0 ]; then
