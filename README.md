@@ -245,20 +245,33 @@ and a net that slew repair leaves over 90 ps (its routed wire being far
 worse than the estimate that repair buffers from) gets a buffer halfway to
 its slow loads. A round's detailed routing took 6 to 30 minutes on 14
 threads at 12 to 26 GB (runs closure2 to closure7), and the ECO's first
-round 42 minutes on 8 threads at 24.8 GB (run eco5), so no other large job
-should run beside it. `CLOSURE_CORES` sets the threads (14 for the base
+round 42 minutes on 8 threads at 24.8 GB (run eco5), so nothing over
+about 15 GB (a sign-off) should run beside it on this 47 GB machine. `CLOSURE_CORES` sets the threads (14 for the base
 revision's rounds and 8 for the ECO's, as the closing runs used them).
 Detailed routing runs on 14 threads
 (`ROUTE_CORES`), the other stages on 8. The routed picture comes from `$PYTHON_EXE scripts/gds_picture.py GDS PNG`.
-`make signoff` runs the whole flow from a clean checkout to GDS, then
-`make closure` and `make closure-eco`, and signs off both revisions side by
-side, each with `--record` into its own folder: the base revision's closed database
-with `signoff/ucm_slice.toml` and the ECO revision's with
+`make signoff` runs the whole flow from a clean checkout to GDS, the IR
+feed points, the base revision's four closure rounds and its final report,
+the ECO's five rounds and its final report, and signs off both revisions,
+each with `--record` into its own folder: the base revision's closed
+database with `signoff/ucm_slice.toml` and the ECO revision's with
 `signoff/ucm_slice_eco.toml`. The project's own checks run on each
 revision's database (`check-floorplan-final`, `netlist-scan-shift`,
 `check-layout`, `clock-targets`, `eco-candidates` and `netlist-four-state`,
 with `CHECK_VARIANT` naming the flow variant), and the global-route usage
-and the failing cases run once. The target fails if any of them failed.
+and the failing cases run once. The flow's checks run beside the closure
+rounds, and the base revision's sign-off and checks beside the ECO's rounds
+(about 15 GB beside the first round's 25 GB of detailed routing); the ECO
+revision's sign-off runs last, alone, on twelve threads. The target fails
+if any of them failed. Its steps (each flow stage, each round, each
+revision's sign-off) run through `scripts/signoff_steps.sh`, which stamps
+each finished step with the commit and logs its wall time to
+`build/flow/steps/times.txt`: run again in the same checkout at the same
+commit, `make signoff` goes on from the step that a stop cut short and runs
+every step after it, and uncommitted changes (other than the record and
+the feed points, which the steps write) stamp and skip nothing
+(`make signoff-steps-test`, in CI, tries the runner on a throwaway
+repository).
 `make signoff-base-checks` and `make signoff-eco-checks` sign off and check
 one revision on its existing database, and fail if there is none.
 `build/` holds every result and is not committed.
