@@ -150,7 +150,8 @@ ci:
 	$(MAKE) -j 3 -Oline ci-placed $(CI_SETTINGS)
 
 ci-function:
-	$(MAKE) -j 1 model-check four-state four-state-fails unmatched-fails signoff-steps-test function
+	$(MAKE) -j 1 model-check four-state four-state-fails unmatched-fails signoff-steps-test closure-met-test \
+	  function
 
 # The resumable runner of make signoff on a throwaway repository
 signoff-steps-test:
@@ -525,7 +526,7 @@ check-views-fails:
 # ==============================================================================
 
 .PHONY: closure closure-eco closure-stage closure-route closure-result closure-finish closure-fails \
-        eco-candidates-closure $(CLOSURE_STEPS) $(ECO_STEPS)
+        eco-candidates-closure $(CLOSURE_STEPS) $(ECO_STEPS) closure-stage-more closure-met-test
 
 # Each revision is a flow variant of its own beside the base, which it reads
 # and never writes. The ECO revision adds its own SDC and a cap on changed
@@ -613,7 +614,7 @@ closure-round-wires:
 	$(MAKE) closure-stage $(CLOSURE_ROUND_WIRES)
 
 closure-round-final:
-	$(MAKE) closure-stage $(CLOSURE_ROUND_FINAL)
+	$(MAKE) closure-stage-more $(CLOSURE_ROUND_FINAL)
 
 closure-round-finish:
 	$(MAKE) closure-finish
@@ -684,10 +685,42 @@ eco-round-slew:
 	$(MAKE) closure-stage $(ECO_ROUND_SLEW)
 
 eco-round-final:
-	$(MAKE) closure-stage $(ECO_ROUND_FINAL)
+	$(MAKE) closure-stage-more $(ECO_ROUND_FINAL) CLOSURE_MET_ARGS=--data-slew
 
 eco-round-finish:
 	$(MAKE) closure-finish $(ECO_ROUND_FINAL)
+
+# The last round of each revision runs again on its own routed result while
+# that result misses setup, hold or slew by its own figures
+# (scripts/closure_met.py; for the ECO also a data net over 90 ps), at most
+# CLOSURE_MORE_ROUNDS more times, since each round's changes route some nets
+# again slower than before (run eco5 needed two slew rounds more than
+# planned). Each earlier pass keeps its database, logs and reports as
+# VARIANT_passN. A round whose figures cannot be read stops the target;
+# misses left after the last pass are the sign-off's to judge.
+CLOSURE_MORE_ROUNDS ?= 2
+CLOSURE_MET_ARGS    ?=
+# The passes' make is written out rather than called through $(MAKE), so
+# that make -n prints the loop instead of moving folders; tests replace it
+CLOSURE_STAGE_MAKE  ?= make --no-print-directory
+
+closure-stage-more:
+	$(CLOSURE_STAGE_MAKE) closure-stage
+	for pass in $$(seq 1 $(CLOSURE_MORE_ROUNDS)) last; do \
+	  $(PYTHON) scripts/closure_met.py $(CLOSURE_MET_ARGS) $(CLOSURE_LOGS)/6_0_closure_result.log; met=$$?; \
+	  if [ $$met = 0 ]; then exit 0; fi; \
+	  if [ $$met != 1 ]; then exit 1; fi; \
+	  if [ $$pass = last ]; then \
+	    echo "closure: $(CLOSURE_VARIANT) still misses after $(CLOSURE_MORE_ROUNDS) more rounds"; exit 0; \
+	  fi; \
+	  for kind in results logs reports; do \
+	    from=$(WORK_HOME)/$$kind/asap7/ucm_slice/$(CLOSURE_VARIANT); \
+	    rm -rf $${from}_pass$$pass; \
+	    if [ -d $$from ]; then mv $$from $${from}_pass$$pass || exit 1; fi; \
+	  done; \
+	  $(CLOSURE_STAGE_MAKE) closure-stage \
+	    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/$(CLOSURE_VARIANT)_pass$$pass/6_1_fill.odb || exit 1; \
+	done
 
 # Three sessions: repair and placement, detailed routing of the touched nets
 # (a session of its own, flow/closure_common.tcl says why) and the routed
@@ -727,6 +760,12 @@ closure-result:
 closure-finish:
 	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-6_report do-gds
 	@$(call UNMATCHED,$(CLOSURE_LOGS)/6_report.log)
+
+# The rounds' met test on rounds' figures, and the further passes with a
+# stand-in round, in CI
+closure-met-test:
+	PYTHON=$(PYTHON) tests/closure_met_test.sh
+	PYTHON=$(PYTHON) tests/closure_more_test.sh
 
 # The stage refusing a missing base database and a cap that repair breaks
 closure-fails:
