@@ -221,7 +221,14 @@ routes again only the nets it touched, as flow variants beside the base:
 being the base revision), and `make closure-eco` for the ECO revision, in
 five rounds with its own SDC and a 4% cap on changed cells (variants
 `eco_repair`, `eco_split`, `eco_setup`, `eco_slew` and `eco`, the last
-being the ECO revision). Each round runs in
+being the ECO revision). The last round of each revision runs again on
+its own routed result while its figures miss setup, hold or slew (for the
+ECO also a data net over 90 ps), at most twice more, and keeps each
+earlier pass as `VARIANT_passN` (`scripts/closure_met.py` reads the
+figures; `make closure-met-test`, in CI, tries it on rounds' figures and
+the passes with a stand-in round), since the rounds were set on run full2's
+routed database and a clean checkout's placement is not that one (below).
+Each round runs in
 three sessions: `flow/closure.tcl` (clock edits where the round allows
 them, repair, placement of the changed cells, incremental global routing,
 and the untouched routed nets held as fixed special wires),
