@@ -84,7 +84,69 @@ The flow's own final report on run clean1's routed database read a setup
 WNS of -26.4 ps (TNS -349.6 ps), against run full2's -39.3 ps (TNS
 -678.7 ps); the closure rounds start from there.
 
-4. Closure rounds
-=================
+4. Base revision's rounds
+=========================
 
-(Filled in as the rounds finish.)
+The flow's checks (global-route usage and the failing cases) ran beside
+the first round and passed in 9 min 25 s. The four rounds, from each
+round's own figures (its extraction with the sign-off's settings; setup at
+SS, hold at FF with the base's 5 ps, slew against the base's 120 ps):
+
+=========== ======== ======= ============== ============= ========== ============
+Round       Wall     Changed Estimate setup Routed setup  Routed     Slew misses
+            (s)      cells   (ps)           (ps)          hold (ps)  (pins)
+=========== ======== ======= ============== ============= ========== ============
+tree        2,548    691     +0.3           -46.9         -12.6      11
+ports       1,929    239     +5.0           -26.5         -19.9      0
+wires       1,813    187     +7.8           +2.7          -3.0       0
+final       1,724    73      +10.2          +3.5          +3.5       1
+=========== ======== ======= ============== ============= ========== ============
+
+Run closure7's rounds on run full2 routed at -24.5, -17.9, -18.6 and
++8.3 ps. Here the first round lost 47 ps from its estimate to its routed
+result, on the end unit's paths from ``end_context`` to ``end_pointer``
+again (``end_context[3]`` to ``end_pointer[4]``), with hold at FF missing
+by 12.6 ps from ``end_depth[3]`` to the result unit's ``lookup_depth[3]``.
+The second round's hold miss (-19.9 ps) is a scan input inside the result
+unit (``g_entry[0].entry[7]`` to ``format_continue``, whose clock arrives
+86.6 ps after the launch's). The third round met setup at +2.7 ps and
+left that one hold endpoint at -3.0 ps. The fourth put capture delays on
+four leaf groups (12 loads) and routed at +3.5 ps of setup and +3.5
+ps of hold at FF, with one pin, ``_104645_/B1``, at 139.2 ps against the
+base's 120 ps: a net routed again over the round's changes that came out
+slower, as in run eco5. ``scripts/closure_met.py`` read the round as
+missing, and the target kept it as ``closure_pass1`` and ran the final
+round again on it:
+
+.. code-block:: text
+
+   closure met: no, 1 slew misses (.../logs/asap7/ucm_slice/closure/6_0_closure_result.log)
+
+The further pass (18 changed cells, repair 689 s, routing 433 s) routed at
++10.3 ps of setup at SS and +4.8 ps of hold at FF with no slew miss (two
+data nets over 90 ps, which the base allows), and the target took it as
+met:
+
+.. code-block:: text
+
+   closure met: yes, setup 10.3 ps at SS, hold 4.8 ps at FF, no slew miss (.../closure/6_0_closure_result.log)
+
+The final round with its pass took 3,134 s, and the four rounds 9,424 s
+(2 h 37 min) in all. The base revision's final report and GDS
+(``closure-round-finish``) followed.
+
+5. Where the run stopped
+========================
+
+The base revision's final report and GDS took 814 s, and the base
+revision was closed 5 h 8 min after the run's start (19:53 to 01:01 UTC
+on 26 and 27 December). The base revision's sign-off and checks and the
+ECO's first round then started side by side, and the session's end
+stopped them within minutes, before either wrote a stamp. ``make signoff``
+run again in the same clone skips the 15 stamped steps and starts those
+again.
+
+Not run: the base revision's sign-off and own checks, the ECO's rounds,
+the ECO's sign-off and own checks. So run clean1 has no verdict yet, and
+the base revision's figures above are the closure stage's own, not the
+sign-off's.

@@ -102,6 +102,19 @@ eco5     round 5,   none   +2.3     0.0      +0.7   none      0    not read
          routed
 eco5     round 5,   func   +2.3     0.0      +0.7   none      0    not read
          sign-off
+clean1   routed,    none   -26.4    -349.6   none   none      0    not read
+         flow
+clean1   round 1,   none   -46.9    -547.0   -12.6  none      0    not read
+         routed
+clean1   round 2,   none   -26.5    -177.7   -19.9  none      0    not read
+         routed
+clean1   round 3,   none   +2.7     0.0      -3.0   none      0    not read
+         routed
+clean1   round 4,   none   +3.5     0.0      +3.5   none      0    not read
+         routed
+clean1   round 4    none   +10.3    0.0      +4.8   none      0    not read
+         pass 1,
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -163,3 +176,8 @@ Each decisive run has a record in this folder.
 - ``eco5.rst``: run eco4, stopped at its estimate, and the four rounds of
   run eco5, which leave the end unit's paths alone and repair in turn what
   each routed round left.
+- ``clean1.rst``: ``make signoff`` from a clean clone of commit f19c393:
+  stage times, checksums against run full2 (the committed flow's placement
+  is not run full2's), and the base revision's rounds on the committed
+  flow's own routed database (the clean1 rows; the flow row is the flow's
+  own final report).

@@ -127,6 +127,29 @@ rounds repaired what each round before left (76, 27, 5 and 2 cells); the
 fifth routed at +2.3 ps setup, +0.7 ps hold at FF with 10 ps and no pin
 over 90 ps.
 
+Run clean1 (`runs/clean1.rst`) is the first `make signoff` from a clean
+checkout: a fresh clone of commit f19c393 with an empty `HOME`, alone on
+the machine. It found that the committed flow does not rebuild run full2's
+placement: its stage databases equal run full2's through pin placement
+and differ from timing-driven global placement on (run full2's placement
+came from a placement run of 24 December that no committed flow makes
+again), so the released base revision above is not what the committed flow
+rebuilds. Run clean1's flow reached GDS in 2 h 17 min, and the flow's
+own report on its routed database read -26.4 ps of setup (run full2's
+-39.3 ps). Its four base rounds took 42, 32, 30 and 29 minutes and routed
+at -46.9, -26.5, +2.7 and +3.5 ps of setup at SS, with hold at FF at
+-12.6, -19.9, -3.0 and +3.5 ps; the fourth met setup and hold but left one
+pin at 139.2 ps against 120 ps, so a further pass of the last round
+(added in commit f19c393 for this case) ran on its result and routed at
++10.3 ps of setup and +4.8 ps of hold at FF with no slew miss, by the
+stage's own figures.
+Its base revision was closed 5 h 8 min after the start, with its final
+report and GDS; the session's end then stopped the base revision's
+sign-off and the ECO's first round within minutes of their start, and
+`make signoff` run again in the same clone goes on from them.
+No sign-off verdict of run clean1 exists yet, so neither revision has been
+signed off from a clean checkout.
+
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and generated cases; the
   testbench with coverage and mutants in CI; the four-state simulation on
@@ -141,6 +164,8 @@ over 90 ps.
   netlists; the ECO candidate count of review R9 (188 against 1,000).
 - Open, in `signoff/pending`: clock skew (103.0 ps) and insertion
   (431.7 ps) against the plan's budget.
+- Open: one `make signoff` from a clean checkout to a verdict (run
+  clean1, stopped by the session's end; see above).
 - Weaknesses found and not yet acted on: the end unit's registers stand
   beside the result unit, far from the groups' pointer logic; the capture
   delays work round that in the base revision, and the ECO revision keeps
@@ -148,11 +173,13 @@ over 90 ps.
   nets over its changed cells and a few of them come out slower, which
   took five rounds to settle; the closure rounds' scripts must not be
   edited while a round runs (runs here use a separate work tree); `make
-  signoff` with both revisions has not been run or timed from a clean
-  checkout (about 3 h 10 min to GDS, 2 h 20 min for the four closure
-  rounds, 2 h 37 min for the ECO's five rounds with its report and GDS,
-  and about 1 h 30 min for the two sign-offs side by side, so about
-  9 h 40 min, over the aim of well under eight hours); a CI trial takes
+  signoff` with both revisions takes longer than the aim of well under
+  eight hours: run clean1 measured 2 h 17 min to GDS, 2 h 37 min for
+  the four base rounds with one further pass of the last, and about 15
+  minutes for the base's final report; the ECO's five rounds took 2 h 37
+  min with their report and GDS in run eco5 and the ECO's sign-off about
+  35 minutes, so about 8 h 20 min in all with the base's sign-off beside
+  the ECO's rounds, more if further passes run; a CI trial takes
   23 min 15 s, not 20 (the trial of commit d2f634e on twelve threads,
   alone on the machine; 24 min 20 s at the landing before on six).
 - Not measurable at the ports, so not reported: key-store occupancy and the
