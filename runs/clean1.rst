@@ -12,7 +12,7 @@ of its own (``build/flow`` inside the clone). Its steps run through
 ``build/flow/steps/times.txt`` and stamps it, so that the same command in
 the same clone goes on from the step that a stop cut short.
 
-A first start at commit a1369e8 was stopped after five minutes to run the
+A first start at commit a1369e8 was stopped within two minutes to run the
 base revision's sign-off beside the ECO's rounds instead of after them
 (commit 8c3d110). The start at commit 8c3d110 was stopped in its
 clock-tree stage to add further passes of each revision's last round
