@@ -550,6 +550,10 @@ CLOSURE_SLEW_GUARD ?= 0
 # Nets still over 90 ps after slew repair get a buffer halfway to their slow
 # loads
 CLOSURE_SLEW_SPLITS ?= 0
+# Endpoints under the hold margin by their extracted wires, with 100 ps of
+# setup slack, get a buffer of their own just ahead of the pin before hold
+# repair
+CLOSURE_HOLD_SPLITS ?= 0
 CLOSURE_WIRE_SCALE  ?= 1
 # The base revision may edit its clock tree (clock nets over the split slew,
 # late port registers); the ECO revision keeps the base's tree
@@ -732,7 +736,8 @@ CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES)
 	        CLOSURE_CLOCK_SPLITS=$(CLOSURE_CLOCK_SPLITS) CLOSURE_PORT_MOVES=$(CLOSURE_PORT_MOVES) \
 	        CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_WIRE_SCALE=$(CLOSURE_WIRE_SCALE) CLOSURE_HOLD_WIRES=$(CLOSURE_HOLD_WIRES) \
 	        CLOSURE_CAPTURE_DELAYS=$(CLOSURE_CAPTURE_DELAYS) CLOSURE_HOLD_SETUP_MARGIN=$(CLOSURE_HOLD_SETUP_MARGIN) \
-	        CLOSURE_SLEW_GUARD=$(CLOSURE_SLEW_GUARD) CLOSURE_SLEW_SPLITS=$(CLOSURE_SLEW_SPLITS)
+	        CLOSURE_SLEW_GUARD=$(CLOSURE_SLEW_GUARD) CLOSURE_SLEW_SPLITS=$(CLOSURE_SLEW_SPLITS) \
+	        CLOSURE_HOLD_SPLITS=$(CLOSURE_HOLD_SPLITS)
 
 closure-stage:
 	mkdir -p $(CLOSURE_LOGS)

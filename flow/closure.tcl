@@ -16,6 +16,8 @@ set hold_setup_margin $::env(CLOSURE_HOLD_SETUP_MARGIN)
 set slew_guard  $::env(CLOSURE_SLEW_GUARD)
 set slew_splits_on $::env(CLOSURE_SLEW_SPLITS)
 set slew_split_buffer BUFx4f_ASAP7_75t_R
+set hold_splits_on $::env(CLOSURE_HOLD_SPLITS)
+set hold_split_buffer BUFx2_ASAP7_75t_R
 set hold_wires  $::env(CLOSURE_HOLD_WIRES)
 set capture_delays_on $::env(CLOSURE_CAPTURE_DELAYS)
 
@@ -609,6 +611,51 @@ if {$slew_splits_on} {
     incr splits
   }
   puts "closure: $splits nets over 90 ps after slew repair split by a buffer"
+}
+
+# Hold repair may meet a hold endpoint by loading the path's driver with a
+# buffer on another of its branches, whose estimated wire is longer than
+# the route it gets (run clean1: the ECO's first three rounds each met
+# bank 5's wd_in[12] from lite_clk at +0.2 to +2.0 ps by their estimate, and
+# each routed it at -4.2 to -4.4 ps at FF with the path unchanged). An
+# endpoint that misses hold by its extracted wires, and has setup slack to
+# spare, gets a buffer of its own just ahead of the pin instead, whose
+# short net routes much as it is estimated.
+set hold_splits 0
+if {$hold_splits_on} {
+  set units [[$block getTech] getDbUnitsPerMicron]
+  # The path ends are read before any other search, which frees them
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach end $ends {
+    lassign $end pin hold_slack
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {![string is double -strict $setup_slack] || $setup_slack < 100.0} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$net eq "" || $db_pin eq "NULL" || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      continue
+    }
+    lassign [$db_pin getAvgXY] found x y
+    if {!$found} {
+      lassign [[$db_pin getInst] getLocation] x y
+    }
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    insert_buffer -net $net -load_pins [list $pin] -buffer_cell $hold_split_buffer -location $location \
+      -buffer_name hold_split -net_name hold_split_net
+    puts [format "closure: hold split ahead of %s (hold %.1f ps at FF, setup %.1f ps at SS)" \
+            [get_full_name $pin] $hold_slack $setup_slack]
+    incr hold_splits
+  }
+  puts "closure: $hold_splits hold endpoints given a buffer of their own ahead of the pin"
 }
 
 # Pin swapping and buffer removal are left out, since either would change a
