@@ -658,14 +658,19 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
 #   round before met both at its routed result; two pins of another net
 #   routed again came out at 92.0 ps;
 # - eco does the same on that result.
+# The last two also give a hold endpoint that misses by its routed wires a
+# buffer of its own ahead of the pin (CLOSURE_HOLD_SPLITS): in run clean1,
+# hold repair met bank 5's wd_in[12] by its estimate in each of the first
+# four rounds and each routed it at -4.2 to -4.4 ps at FF; the eco_slew
+# round with the split on eco_setup's result (trial hold1) routed at +0.2 ps.
 ECO_ROUND_REPAIR = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_repair
 ECO_ROUND_SPLIT  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_split CLOSURE_SLEW_SPLITS=1 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb
 ECO_ROUND_SETUP  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_setup CLOSURE_SLEW_SPLITS=1 CLOSURE_SETUP_MARGIN=5 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_split/6_1_fill.odb
-ECO_ROUND_SLEW   = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_slew CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 \
+ECO_ROUND_SLEW   = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_slew CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 CLOSURE_HOLD_SPLITS=1 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_setup/6_1_fill.odb
-ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 \
+ECO_ROUND_FINAL  = $(ECO_SETTINGS) CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 CLOSURE_HOLD_SPLITS=1 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_slew/6_1_fill.odb
 
 closure-eco:

@@ -481,3 +481,12 @@ at SS is met by 8.3 ps in the base and 2.3 ps in the ECO revision, both
 on the end unit's paths. Port registers lie within 31.9 ps (base) and
 32.8 ps (ECO) of the ``clk`` mean, against 53.3 ps allowed. The ECO
 candidate count of design review R9 is 188 against 1,000 (run closure7).
+
+The hand-off views above are those of the released databases, which one
+``make signoff`` from a clean checkout does not rebuild: the committed
+flow's placement differs from run full2's (run clean1). Run clean1's base
+revision, rebuilt from a clean checkout, gave SIGNOFF PASS with
+``--record`` and ``--release``, and its views were built and passed ``make
+check-views``; its ECO revision missed hold at FF by 4.2 ps on one SRAM
+write-data pin and is not signed off. Views for hand-off from a clean
+rebuild of both revisions wait for a clean run with the ECO's hold fix.

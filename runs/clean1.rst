@@ -135,18 +135,200 @@ The final round with its pass took 3,134 s, and the four rounds 9,424 s
 (2 h 37 min) in all. The base revision's final report and GDS
 (``closure-round-finish``) followed.
 
-5. Where the run stopped
-========================
+5. The first start's stop
+=========================
 
 The base revision's final report and GDS took 814 s, and the base
 revision was closed 5 h 8 min after the run's start (19:53 to 01:01 UTC
 on 26 and 27 December). The base revision's sign-off and checks and the
 ECO's first round then started side by side, and the session's end
 stopped them within minutes, before either wrote a stamp. ``make signoff``
-run again in the same clone skips the 15 stamped steps and starts those
-again.
+was run again in the same clone, unchanged, with the same ``HOME``, at
+01:33 UTC on 27 December; it skipped the 15 stamped steps and started
+those two again.
 
-Not run: the base revision's sign-off and own checks, the ECO's rounds,
-the ECO's sign-off and own checks. So run clean1 has no verdict yet, and
-the base revision's figures above are the closure stage's own, not the
-sign-off's.
+6. Base revision's sign-off and own checks
+==========================================
+
+``signoff run signoff/ucm_slice.toml -j 4 --record`` (the step
+``signoff-base-checks``, beside the ECO's first two rounds) gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1342 s
+   PASS  electrical   13 of 13 items passed, 1337 s
+   PASS  clocks       16 of 16 items passed, 2465 s
+   PASS  mutants      2 of 2 items passed, 5527 s
+   PASS  drc          3 of 3 items passed, 5570 s
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ucm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` had nothing to compare, since the clone's folder has no locked
+limits beside it (the work tree's own run of ``signoff lock`` compares
+them). Its figures, from its ``report.json``:
+
+- setup at SS +10.3 ps in func (``u_allocator.grant[0]`` to
+  ``g_pipe[5].u_pipe.issue_q_nibble[3]``), +653.1 ps in shift; hold
+  +4.8 ps at FF (``u_row_writer.write_data[141]`` to the key store's
+  ``wd_in[13]``), +12.2 ps at SS, +8.2 ps at TT;
+- worst data slew 92.2 ps at SS against 120 ps; clock-pin slew 57.1 ps at
+  TT against 60 ps; port registers at most 34.3 ps from the ``clk`` mean
+  at SS (53.3 ps allowed), 10.6 ps from the ``lite_clk`` mean;
+- 84,808 standard cells placed (taps and fill left out), 79.6 mW at TT
+  on the workload (59.7 mW in the SRAMs), static IR drop 1.23% on VDD and
+  1.51% on VSS, 5.026 node steps per cycle on the final netlist, mutants
+  93.3% (85.0% in control).
+
+The sign-off took 5,570 s; the mutants (5,527 s) set its length. The
+project's own checks of the same database then ran in the same step
+(6,294 s with the sign-off):
+
+.. code-block:: text
+
+   check_floorplan: 0 failed
+   SCAN SHIFT PASS                       (all eight chains, 0 wrong bits)
+   PASS hold_buffer_area: 2.01% of standard-cell area, under 10% required
+   PASS slvt_share: 7.85% of standard cells, under 28% required
+   PASS m7_free_share: 1838 free M7 tracks inside the bands, at least 1834 required
+   FAIL clock_skew_clk: 125.6 ps among flip-flops, under 40 ps required
+   FAIL clock_insertion_clk: latest flip-flop at 447.9 ps, at most 330 ps allowed
+   FAIL clock_macro_balance: 125.6 ps among flip-flops and 12 macro clock pins, under 40 ps required
+   PASS port_skew_clk: 36.2 ps from the mean at worst, 0 of 394 port registers over 53.3 ps
+   PASS eco_candidates: 301 nets and endpoints, under 1000 required
+   FOUR STATE PASS                        (3,102 cycles, 156.3 s)
+   signoff/ucm_slice.toml: failed: clock-targets
+
+So the base revision is signed off from a clean checkout, and its own
+checks pass apart from clock skew and insertion against the plan's
+budget, which stay listed in ``signoff/pending`` (run closure7's were
+103.0 and 431.7 ps). The step fails on that, as ``make signoff`` is meant
+to, and the runner went on with the ECO's rounds and failed at its end.
+The ECO candidate count is 301 (2 data nets over 90 ps and 299 hold
+endpoints under 10 ps at FF), against run closure7's 188.
+
+7. ECO revision's rounds
+========================
+
+The ECO's rounds ran on the base revision's final database at commit
+f19c393's settings (eight threads each), beside the base revision's
+sign-off for the first two. Each round's own figures (setup at SS, hold
+at FF with the ECO's 10 ps, slew against 90 ps on data nets):
+
+=========== ======== ======= ============== ============= ========== ============ ==========
+Round       Wall     Changed Estimate setup Routed setup  Routed     Slew misses  Nets
+            (s)      cells   / hold (ps)    (ps)          hold (ps)  (pins)       routed again
+=========== ======== ======= ============== ============= ========== ============ ==========
+eco_repair  4,235    455     +5.2 / +2.0    +5.0          -4.4       52           1,258
+eco_split   2,068    76      +5.0 / +2.1    +3.7          -4.2       16           237
+eco_setup   1,850    18      +5.3 / +2.0    +5.3          -4.2       0            55
+eco_slew    1,505    5       +5.3 / +0.2    +5.1          -4.2       0            13
+eco         3,267    0       +5.1 / +0.2    +5.1          -4.2       0            0
+=========== ======== ======= ============== ============= ========== ============ ==========
+
+The first round's routing took 54 minutes (1,258 nets routed again, 25 GB
+on eight threads), against 42 minutes in run eco5's first round on run
+closure7's database, and the first round alone 71 minutes against 56.
+Every round met setup and, from the third on, slew; every round
+left the same hold endpoint at -4.2 to -4.4 ps at FF:
+
+.. code-block:: text
+
+   Startpoint: u_update_unit.u_registers.g_stage[0].word[12]$_DFFE_PP_ (lite_clk)
+   Endpoint:   u_walk_core.g_bank[5].u_bank.u_sram.u_macro (clk), pin wd_in[12]
+   clock network delay (propagated)   203.6 (launch)   221.6 (capture)
+   inter-clock uncertainty             30.0   (20 ps of port skew and the ECO's 10 ps)
+   library hold time                   50.0   (the SRAM's typical-only view)
+   slack (VIOLATED)                    -4.2
+
+Each round's hold repair met it by its estimate (+0.2 to +2.1 ps) and
+each routed result gave it back unchanged. A probe session on
+``eco_setup``'s result (its extracted wires, the ECO's SDC, then
+``repair_timing -hold`` as the stage calls it) shows how: repair placed
+its buffer on another branch of the launching register's output net and
+met the endpoint only through the extra load on that net, read from the
+new branch's placement estimate (the register's output from 3.9 to 5.2 fF,
+its delay from 37.1 to 40.3 ps); routed over its old guides, the net came
+back to 3.9 fF and the path to -4.2 ps. The path itself (a hold buffer,
+an inverter and a placement buffer ahead of the pin) never changed.
+``scripts/closure_met.py`` read the last round as missing:
+
+.. code-block:: text
+
+   closure met: no, hold -4.2 ps at FF, 1 endpoints (.../logs/asap7/ucm_slice/eco/6_0_closure_result.log)
+
+and the target ran its two further passes, which changed no cell, routed
+nothing and gave the same figures (``eco_pass1`` and ``eco_pass2`` kept);
+the final round with its passes took 3,267 s, so the ECO's five rounds took
+14,925 s (4 h 9 min), against 2 h 37 min with the report in run eco5.
+
+The final round and its passes changed no cell, yet their repair sessions
+read the endpoint at +0.2 ps after repair. So the repair session's own
+figure for the path moves without any change on it. The likeliest reading,
+not tested here, is that ``repair_timing`` trying and undoing changes
+around the path leaves its nets with estimated instead of extracted
+parasitics (in the probe, the register's output net read 5.2 fF where its
+extraction gives 3.9 fF). The stage's repair figures are
+therefore not a safe guide to hold on nets that repair looked at, which is
+listed as a weakness; the routed result's own figures and the sign-off
+are the judges.
+
+8. Trial hold1: a buffer of its own ahead of the pin
+=====================================================
+
+Commit b138931 added ``CLOSURE_HOLD_SPLITS`` to the closure stage (off by
+default): after slew repair and before setup and hold repair, every
+endpoint under the hold margin at FF by its extracted wires, with at
+least 100 ps of setup slack at SS, gets a BUFx2 of its own placed at the
+pin, so that the path itself is delayed and the new net is a short one
+that routes much as it is estimated. Trial hold1 ran the ``eco_slew``
+round's settings with the split on ``eco_setup``'s routed result (a work
+tree at commit b138931 reading run clean1's databases, variant
+``eco_hold1``, six threads, beside run clean1's last ECO round):
+
+.. code-block:: text
+
+   closure: hold split ahead of u_walk_core.g_bank[5].u_bank.u_sram.u_macro/wd_in[12] (hold -4.2 ps at FF, setup 678.5 ps at SS)
+   closure: 1 hold endpoints given a buffer of their own ahead of the pin
+   closure: after  setup WNS     5.1 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: after  hold WNS    13.9 ps at SS,     0.2 ps at FF, 0 endpoints
+   closure: after  0 slew misses, 0 data nets over 90 ps at SS
+
+Six cells changed; repair 9.1 min, routing 6.6 min (5.9 GB), result
+7.1 min. The ECO's slew and final rounds now run with the split (from the
+commit that adds this section);
+the earlier rounds, whose 2 ps hold margin would split every endpoint
+under 2 ps, do not. The trial's final report and GDS then ran
+(``closure-finish``, 20 min beside other work), and its own checks
+(``make check-floorplan-final netlist-scan-shift check-layout
+clock-targets eco-candidates netlist-four-state CHECK_VARIANT=eco_hold1``)
+gave: floorplan check and scan shift of all eight chains pass, hold
+buffers 2.05% of the standard-cell area, SLVT 7.87%, M7 bands free (1,838
+tracks), port registers within 36.5 ps of the ``clk`` mean, 209 ECO
+candidates, four-state run passes; clock skew 125.9 ps and insertion
+448.9 ps miss the plan's budget, as in the base.
+
+9. Base revision's release run and views
+========================================
+
+``signoff run signoff/ucm_slice.toml --release -j 4`` in the clone, on
+the same database, beside the ECO's rounds (2 h 7 min), gave:
+
+.. code-block:: text
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS ucm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record it compared is the one that the ``--record`` run wrote into
+the clone's ``runs/signoff.csv``; against the committed record (run
+closure7's) it changed setup to 0.010278 ns, hold to 0.004812 ns, power
+to 79.6306 mW, cell area to 11,624.6 um2 and wire length to 826,842 um.
+The committed record stays run closure7's, since release 1.0 stands on
+that database.
+
+``make views REVISION=base`` and ``make check-views REVISION=base`` from
+the work tree, reading the clone's base database (``WORK`` set to the
+clone's ``build/flow``, views in a folder of their own), built every view
+and passed (210 checks of the views and flat timing and both read-back
+sessions; 84,820 instances in the netlist). The views allow ``lite_clk``
+to reach its port 112.0 ps before to 85.0 ps after ``clk`` at SS (33.4
+and 27.6 ps at FF).
