@@ -259,7 +259,8 @@ an inverter and a placement buffer ahead of the pin) never changed.
 and the target ran its two further passes, which changed no cell, routed
 nothing and gave the same figures (``eco_pass1`` and ``eco_pass2`` kept);
 the final round with its passes took 3,267 s, so the ECO's five rounds took
-14,925 s (4 h 9 min), against 2 h 37 min with the report in run eco5.
+12,925 s (3 h 35 min), and with their final report and GDS (1,228 s) 3 h 56
+min, against 2 h 37 min in run eco5.
 
 The final round and its passes changed no cell, yet their repair sessions
 read the endpoint at +0.2 ps after repair. So the repair session's own
@@ -332,3 +333,69 @@ and passed (210 checks of the views and flat timing and both read-back
 sessions; 84,820 instances in the netlist). The views allow ``lite_clk``
 to reach its port 112.0 ps before to 85.0 ps after ``clk`` at SS (33.4
 and 27.6 ps at FF).
+
+10. ECO revision's sign-off
+===========================
+
+``signoff run signoff/ucm_slice_eco.toml -j 12 --record`` (the step
+``signoff-eco-last``, alone after the base's release run ended) on the
+final round's database gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.004199 ns (at least 0), u_update_unit.u_registers.g_stage[0].word[12]$_DFFE_PP_/QN
+           to u_walk_core.g_bank[5].u_bank.u_sram.u_macro/wd_in[12]; 1 of 25879 endpoints miss, by 0.004199 ns in all
+           fail hold/shift/FF: (the same endpoint)
+   PASS  goals        6 of 6 items passed
+           eco_changed_cells_pct: 0.65324 (at most 4)
+   SIGNOFF FAIL ucm_slice_eco (not signed off): 27 passed; failed: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +5.1 ps at SS in func (``u_allocator.grant[26]`` to
+``u_refill.refill_byte[2]``), hold +13.7 ps at SS and +7.3 ps at TT,
+worst data slew 89.3 ps at SS against the SDC's 90 ps, clock pins at most
+57.6 ps at TT, port registers within 36.3 ps of the ``clk`` mean, 551
+cells added and 3 resized against the base (0.65% of 84,808), 85,359
+standard cells, 79.7 mW, IR drop 1.51%. The stage's own figure for the
+miss (-4.2 ps) is the sign-off's to the tenth of a picosecond.
+
+The ECO's own checks then ran in the same step: the floorplan check and
+the scan shift of all eight chains pass, hold buffers 2.05% of the
+standard-cell area, SLVT 7.87%, 210 ECO candidates, the four-state run
+passes; clock skew (125.9 ps) and insertion (448.9 ps) miss the plan's
+budget. The step failed on ``signoff-command`` and ``clock-targets``
+after 4,019 s, and ``make signoff`` ended with exit status 2 at 06:36
+UTC on 27 December.
+
+11. Time
+========
+
+The steps on ``make signoff``'s own line (the flow, the feed points, the
+base's five closure steps, the ECO's five rounds, the ECO's report and
+GDS and the ECO's sign-off and checks) add up to 36,631 s, 10 h 10 min:
+8,218 s to GDS, 10,238 s for the base revision's rounds and report,
+12,925 s for the ECO's rounds, 1,228 s for its report and GDS and
+4,019 s for its sign-off and checks. The flow's checks (565 s) and the
+base revision's sign-off and checks (6,294 s) ran beside them. The aim
+is well under eight hours. The ECO's rounds (3 h 35 min, two of them
+passes that changed nothing) and its first round's routing (54 min) are
+the largest gaps against run eco5; the final round's two passes ran only
+for the hold miss that the split removed in trial hold1, which no clean
+run has yet repeated.
+
+12. Trial hold1's sign-off
+==========================
+
+``signoff run build/lead/ucm_slice_eco_hold1.toml -j 4 --record`` in the
+work tree of commit b138931, the configuration a copy of
+``signoff/ucm_slice_eco.toml`` naming the trial's database (and
+``name = "ucm_slice_eco"``), started at 05:04 UTC beside run clean1's ECO
+sign-off. At 06:50 UTC it had passed every check it had finished (26,
+among them frozen, electrical, slack, clocks, routing, lvs, equiv, rtl,
+gatesim and ir). Its timing reports give setup +5.1 ps at SS in func,
+hold +0.2 ps at FF (the key store's ``wd_in[13]`` from
+``u_row_writer.write_data[141]``), +13.7 ps at SS and +7.3 ps at TT.
+Its mutants, drc, goals and record had not finished when this record
+was written, so it has no verdict here.

@@ -115,6 +115,27 @@ clean1   round 4,   none   +3.5     0.0      +3.5   none      0    not read
 clean1   round 4    none   +10.3    0.0      +4.8   none      0    not read
          pass 1,
          routed
+clean1   base,      func   +10.3    0.0      +4.8   none      0    not read
+         sign-off
+clean1   ECO 1,     none   +5.0     0.0      -4.4   none      0    not read
+         routed
+clean1   ECO 2,     none   +3.7     0.0      -4.2   none      0    not read
+         routed
+clean1   ECO 3,     none   +5.3     0.0      -4.2   none      0    not read
+         routed
+clean1   ECO 4,     none   +5.1     0.0      -4.2   none      0    not read
+         routed
+clean1   ECO 5 and  none   +5.1     0.0      -4.2   none      0    not read
+         2 passes,
+         routed
+clean1   ECO,       func   +5.1     0.0      -4.2   none      0    not read
+         sign-off
+hold1    ECO 4 with none   +5.1     0.0      +0.2   none      0    not read
+         split,
+         routed
+hold1    ECO,       func   +5.1     0.0      +0.2   none      0    not read
+         sign-off
+         (slack)
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -180,4 +201,7 @@ Each decisive run has a record in this folder.
   stage times, checksums against run full2 (the committed flow's placement
   is not run full2's), and the base revision's rounds on the committed
   flow's own routed database (the clean1 rows; the flow row is the flow's
-  own final report).
+  own final report), the base revision's sign-off and release, the ECO's
+  rounds with their hold miss and its cause, and trial hold1 (the hold1
+  rows), the ECO's slew round with a hold buffer ahead of the missing pin,
+  on run clean1's third ECO round, with its sign-off.

@@ -129,26 +129,64 @@ over 90 ps.
 
 Run clean1 (`runs/clean1.rst`) is the first `make signoff` from a clean
 checkout: a fresh clone of commit f19c393 with an empty `HOME`, alone on
-the machine. It found that the committed flow does not rebuild run full2's
-placement: its stage databases equal run full2's through pin placement
-and differ from timing-driven global placement on (run full2's placement
-came from a placement run of 24 December that no committed flow makes
-again), so the released base revision above is not what the committed flow
-rebuilds. Run clean1's flow reached GDS in 2 h 17 min, and the flow's
-own report on its routed database read -26.4 ps of setup (run full2's
--39.3 ps). Its four base rounds took 42, 32, 30 and 29 minutes and routed
-at -46.9, -26.5, +2.7 and +3.5 ps of setup at SS, with hold at FF at
--12.6, -19.9, -3.0 and +3.5 ps; the fourth met setup and hold but left one
-pin at 139.2 ps against 120 ps, so a further pass of the last round
-(added in commit f19c393 for this case) ran on its result and routed at
-+10.3 ps of setup and +4.8 ps of hold at FF with no slew miss, by the
-stage's own figures.
-Its base revision was closed 5 h 8 min after the start, with its final
-report and GDS; the session's end then stopped the base revision's
-sign-off and the ECO's first round within minutes of their start, and
-`make signoff` run again in the same clone goes on from them.
-No sign-off verdict of run clean1 exists yet, so neither revision has been
-signed off from a clean checkout.
+the machine, run over two sessions (the second call went on from the 15
+steps that the first had stamped). It found that the committed flow does
+not rebuild run full2's placement: its stage databases equal run full2's
+through pin placement and differ from timing-driven global placement on
+(run full2's placement came from a placement run of 24 December that no
+committed flow makes again), so the released base revision above is not
+what the committed flow rebuilds. Run clean1's flow reached GDS in 2 h 17
+min, with -26.4 ps of setup in the flow's own report (run full2's -39.3
+ps). Its four base rounds routed at -46.9, -26.5, +2.7 and +3.5 ps of
+setup at SS; the fourth left one pin at 139.2 ps against 120 ps, and a
+further pass of the last round routed at +10.3 ps of setup and +4.8 ps of
+hold at FF with no slew miss. The base revision was closed 5 h 8 min
+after the start.
+
+The base revision from the clean checkout is signed off:
+`signoff run signoff/ucm_slice.toml --record` on it gave SIGNOFF PASS
+(27 checks passed; lock had nothing to compare in the clone's folder):
+setup +10.3 ps at SS, hold +4.8 ps at FF, worst data slew 92.2 ps, clock
+pins at most 57.1 ps at TT, port registers within 34.3 ps of the `clk`
+mean, 84,808 standard cells, 79.6 mW, IR drop 1.23% on VDD and 1.51% on
+VSS. `signoff run --release` on it then gave SIGNOFF PASS (28 checks, its figures within 2% of the record that the run before wrote, in the clone). Its own checks pass apart from clock skew (125.6 ps)
+and insertion (447.9 ps) against the plan's budget, which stay listed;
+hold buffers are 2.01% of the standard-cell area and the ECO candidates
+301 (against run closure7's 188).
+
+The ECO revision from the clean checkout is not signed off. Its five
+rounds (3 h 35 min with two further passes of the last) met setup
+(+5.1 ps at SS) and 90 ps on every data net, but left one hold endpoint
+at -4.2 ps at FF with the ECO's 10 ps: bank 5's `wd_in[12]`, written from
+the update unit's `lite_clk` register `g_stage[0].word[12]`. Hold repair
+met it by its own estimate in every round and each routed result gave it
+back unchanged, since the repair session's figure for the path moved
+without a change on the path itself (`runs/clean1.rst`, section 7).
+`signoff run signoff/ucm_slice_eco.toml --record` on the final round gave
+SIGNOFF FAIL on slack alone (hold/func/FF and hold/shift/FF, 1 of 25,879
+endpoints, -4.2 ps); its other checks passed, with setup +5.1 ps at SS,
+every data net within 90 ps (worst 89.3 ps at SS), 554 changed cells
+(0.65%; 551 added, 3 resized), the frozen base and the change goal.
+
+The cause is fixed in the flow and tried on run clean1's databases, not
+yet in a clean run: the ECO's slew and final rounds now give an endpoint
+that misses hold by its extracted wires, with 100 ps of setup slack, a
+buffer of its own just ahead of the pin (`CLOSURE_HOLD_SPLITS`, commit
+b138931). Trial hold1, the slew round with the split on run clean1's
+third ECO round, routed at +5.1 ps of setup, +0.2 ps of hold at FF and no
+data net over 90 ps, and its own checks pass apart from clock skew and
+insertion. Its sign-off (`signoff run` of the ECO configuration on the
+trial's database, `--record`, four threads, from a work tree) had passed
+every check it had finished, 26 of them with slack (setup +5.1 ps at SS,
+hold +0.2 ps at FF with 10 ps), frozen and electrical, when this record
+was written; its mutants, drc, goals and record had not finished, so the
+trial has no verdict here.
+
+`make signoff` took 10 h 10 min (36,631 s) over the two sessions'
+calls (sum of the steps' walls on the critical path: 5 h 8 min to the
+base revision's final database, 3 h 35 min of ECO rounds, 20 min for the
+ECO's report and GDS, 67 min for the ECO's sign-off and
+checks), well over the aim of well under eight hours.
 
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and generated cases; the
@@ -157,31 +195,38 @@ signed off from a clean checkout.
   the designed floorplan, pins, M7 bands, grid, scan and clock tree; the
   closure stage with held patches, capture delays and the ECO's rounds;
   the base revision and the ECO revision, each signed off and released
-  by the sign-off's bars (runs closure7 and eco5); the hand-off
-  views of both revisions, built and checked, with the skew allowed
-  between the clock ports now judged by `make check-views` (20 ps both
+  by the sign-off's bars (runs closure7 and eco5); the base revision
+  rebuilt by one `make signoff` from a clean checkout and signed off with
+  `--record` and `--release` (run clean1), its hand-off views built and
+  checked (`make views check-views` on its database); the hand-off
+  views of both released revisions, built and checked, with the skew
+  allowed between the clock ports judged by `make check-views` (20 ps both
   ways met in both revisions); the sustained-workload rate on both final
-  netlists; the ECO candidate count of review R9 (188 against 1,000).
-- Open, in `signoff/pending`: clock skew (103.0 ps) and insertion
-  (431.7 ps) against the plan's budget.
-- Open: one `make signoff` from a clean checkout to a verdict (run
-  clean1, stopped by the session's end; see above).
+  netlists; the ECO candidate count of review R9 (188 against 1,000; 301
+  in run clean1's base).
+- Open, in `signoff/pending`: clock skew (103.0 ps; 125.6 ps in run
+  clean1) and insertion (431.7 ps; 447.9 ps in run clean1) against the
+  plan's budget.
+- Open: the ECO revision from one `make signoff` from a clean checkout.
+  Run clean1's misses hold by 4.2 ps at FF on one endpoint; the fix
+  (hold splits in the ECO's last rounds) is in and was tried on run
+  clean1's databases (trial hold1), but no clean run has made it yet.
+- Open: `make signoff` takes longer than the aim of well under eight
+  hours (run clean1, above); its ECO rounds and their report took 3 h 56
+  min against run eco5's 2 h 37 min, the first round alone 71 minutes.
+- Open: a CI trial takes 23 min 15 s, not 20 (the trial of commit d2f634e
+  on twelve threads, alone on the machine; 24 min 20 s at the landing
+  before on six).
 - Weaknesses found and not yet acted on: the end unit's registers stand
   beside the result unit, far from the groups' pointer logic; the capture
   delays work round that in the base revision, and the ECO revision keeps
-  only 2.3 ps of setup on those paths; each ECO round routes again the
-  nets over its changed cells and a few of them come out slower, which
-  took five rounds to settle; the closure rounds' scripts must not be
-  edited while a round runs (runs here use a separate work tree); `make
-  signoff` with both revisions takes longer than the aim of well under
-  eight hours: run clean1 measured 2 h 17 min to GDS, 2 h 37 min for
-  the four base rounds with one further pass of the last, and about 15
-  minutes for the base's final report; the ECO's five rounds took 2 h 37
-  min with their report and GDS in run eco5 and the ECO's sign-off about
-  35 minutes, so about 8 h 20 min in all with the base's sign-off beside
-  the ECO's rounds, more if further passes run; a CI trial takes
-  23 min 15 s, not 20 (the trial of commit d2f634e on twelve threads,
-  alone on the machine; 24 min 20 s at the landing before on six).
+  only 2.3 ps of setup on those paths (5.1 ps in run clean1); each ECO
+  round routes again the nets over its changed cells and a few of them
+  come out slower, which took five rounds to settle; the stage's repair
+  figures can read a path better than its routed wires without any change
+  on it (run clean1's ECO rounds), so only the routed result's figures and
+  the sign-off judge a round; the closure rounds' scripts must not be
+  edited while a round runs (runs here use a separate work tree).
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
