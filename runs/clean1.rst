@@ -392,7 +392,7 @@ run has yet repeated.
 work tree of commit b138931, the configuration a copy of
 ``signoff/ucm_slice_eco.toml`` naming the trial's database (and
 ``name = "ucm_slice_eco"``), started at 05:04 UTC beside run clean1's ECO
-sign-off. At 06:50 UTC it had passed every check it had finished (26,
+sign-off. At 06:45 UTC it had passed every check it had finished (25,
 among them frozen, electrical, slack, clocks, routing, lvs, equiv, rtl,
 gatesim and ir). Its timing reports give setup +5.1 ps at SS in func,
 hold +0.2 ps at FF (the key store's ``wd_in[13]`` from

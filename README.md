@@ -177,7 +177,7 @@ third ECO round, routed at +5.1 ps of setup, +0.2 ps of hold at FF and no
 data net over 90 ps, and its own checks pass apart from clock skew and
 insertion. Its sign-off (`signoff run` of the ECO configuration on the
 trial's database, `--record`, four threads, from a work tree) had passed
-every check it had finished, 26 of them with slack (setup +5.1 ps at SS,
+every check it had finished, 25 of them with slack (setup +5.1 ps at SS,
 hold +0.2 ps at FF with 10 ps), frozen and electrical, when this record
 was written; its mutants, drc, goals and record had not finished, so the
 trial has no verdict here.
