@@ -143,16 +143,17 @@ further pass of the last round routed at +10.3 ps of setup and +4.8 ps of
 hold at FF with no slew miss. The base revision was closed 5 h 8 min
 after the start.
 
-The base revision from the clean checkout is signed off:
-`signoff run signoff/ucm_slice.toml --record` on it gave SIGNOFF PASS
-(27 checks passed; lock had nothing to compare in the clone's folder):
-setup +10.3 ps at SS, hold +4.8 ps at FF, worst data slew 92.2 ps, clock
-pins at most 57.1 ps at TT, port registers within 34.3 ps of the `clk`
-mean, 84,808 standard cells, 79.6 mW, IR drop 1.23% on VDD and 1.51% on
-VSS. `signoff run --release` on it then gave SIGNOFF PASS (28 checks, its figures within 2% of the record that the run before wrote, in the clone). Its own checks pass apart from clock skew (125.6 ps)
-and insertion (447.9 ps) against the plan's budget, which stay listed;
-hold buffers are 2.01% of the standard-cell area and the ECO candidates
-301 (against run closure7's 188).
+The base revision from the clean checkout is signed off: `signoff run
+signoff/ucm_slice.toml --record` on it gave SIGNOFF PASS (27 checks
+passed; lock had nothing to compare in the clone's folder): setup +10.3 ps
+at SS, hold +4.8 ps at FF, worst data slew 92.2 ps, clock pins at most
+57.1 ps at TT, port registers within 34.3 ps of the `clk` mean, 84,808
+standard cells, 79.6 mW, IR drop 1.23% on VDD and 1.51% on VSS. `signoff
+run --release` on it then gave SIGNOFF PASS (28 checks, its figures within
+2% of the record that the run before wrote, in the clone). Its own checks
+pass apart from clock skew (125.6 ps) and insertion (447.9 ps) against the
+plan's budget, which stay listed; hold buffers are 2.01% of the standard-
+cell area and the ECO candidates 301 (against run closure7's 188).
 
 The ECO revision from the clean checkout is not signed off. Its five
 rounds (3 h 35 min with two further passes of the last) met setup
