@@ -152,8 +152,8 @@ standard cells, 79.6 mW, IR drop 1.23% on VDD and 1.51% on VSS. `signoff
 run --release` on it then gave SIGNOFF PASS (28 checks, its figures within
 2% of the record that the run before wrote, in the clone). Its own checks
 pass apart from clock skew (125.6 ps) and insertion (447.9 ps) against the
-plan's budget, which stay listed; hold buffers are 2.01% of the standard-
-cell area and the ECO candidates 301 (against run closure7's 188).
+plan's budget, which stay listed; hold buffers are 2.01% of the
+standard-cell area and the ECO candidates 301 (against run closure7's 188).
 
 The ECO revision from the clean checkout is not signed off. Its five
 rounds (3 h 35 min with two further passes of the last) met setup
