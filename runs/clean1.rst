@@ -392,10 +392,28 @@ run has yet repeated.
 work tree of commit b138931, the configuration a copy of
 ``signoff/ucm_slice_eco.toml`` naming the trial's database (and
 ``name = "ucm_slice_eco"``), started at 05:04 UTC beside run clean1's ECO
-sign-off. At 06:45 UTC it had passed every check it had finished (25,
-among them frozen, electrical, slack, clocks, routing, lvs, equiv, rtl,
-gatesim and ir). Its timing reports give setup +5.1 ps at SS in func,
-hold +0.2 ps at FF (the key store's ``wd_in[13]`` from
-``u_row_writer.write_data[141]``), +13.7 ps at SS and +7.3 ps at TT.
-Its mutants, drc, goals and record had not finished when this record
-was written, so it has no verdict here.
+sign-off, and gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed, 6267 s
+   PASS  drc          3 of 3 items passed, 6525 s
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS ucm_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +5.1 ps at SS in func (``u_allocator.grant[26]`` to
+``u_refill.refill_byte[2]``), hold +0.2 ps at FF (the key store's
+``wd_in[13]`` from ``u_row_writer.write_data[141]``), worst data slew
+89.3 ps at SS, 552 cells added and 3 resized against the base (0.65%),
+85,360 standard cells, 79.7 mW, IR drop 1.51%. It took 109 minutes on
+four threads beside other work. Its record rows went to the work tree's
+``runs/signoff.csv``, not the committed one, which stays run eco5's for
+release 1.0.
+
+So both revisions of run clean1's base are signed off, the ECO revision
+through the trial's round at commit b138931 on the clean run's third ECO
+round; neither this nor run clean1 is one ``make signoff`` giving both
+verdicts, which needs a clean run at a commit with the hold split.

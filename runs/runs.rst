@@ -135,7 +135,6 @@ hold1    ECO 4 with none   +5.1     0.0      +0.2   none      0    not read
          routed
 hold1    ECO,       func   +5.1     0.0      +0.2   none      0    not read
          sign-off
-         (slack)
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records

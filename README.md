@@ -177,11 +177,13 @@ b138931). Trial hold1, the slew round with the split on run clean1's
 third ECO round, routed at +5.1 ps of setup, +0.2 ps of hold at FF and no
 data net over 90 ps, and its own checks pass apart from clock skew and
 insertion. Its sign-off (`signoff run` of the ECO configuration on the
-trial's database, `--record`, four threads, from a work tree) had passed
-every check it had finished, 25 of them with slack (setup +5.1 ps at SS,
-hold +0.2 ps at FF with 10 ps), frozen and electrical, when this record
-was written; its mutants, drc, goals and record had not finished, so the
-trial has no verdict here.
+trial's database, `--record`, four threads, from a work tree) gave
+SIGNOFF PASS (28 checks passed): setup +5.1 ps at SS, hold +0.2 ps at FF
+with 10 ps, every data net within 90 ps (worst 89.3 ps), 555 changed
+cells (0.65%), frozen base and change goal met. So run clean1's base with
+its ECO rounds and the trial's round is signed off in both revisions, but
+not by one `make signoff`: the trial's round ran at a later commit, on
+the clean run's third ECO round.
 
 `make signoff` took 10 h 10 min (36,631 s) over the two sessions'
 calls (sum of the steps' walls on the critical path: 5 h 8 min to the
@@ -211,7 +213,8 @@ checks), well over the aim of well under eight hours.
 - Open: the ECO revision from one `make signoff` from a clean checkout.
   Run clean1's misses hold by 4.2 ps at FF on one endpoint; the fix
   (hold splits in the ECO's last rounds) is in and was tried on run
-  clean1's databases (trial hold1), but no clean run has made it yet.
+  clean1's databases (trial hold1, signed off), but no clean run has
+  made it yet.
 - Open: `make signoff` takes longer than the aim of well under eight
   hours (run clean1, above); its ECO rounds and their report took 3 h 56
   min against run eco5's 2 h 37 min, the first round alone 71 minutes.
