@@ -283,9 +283,9 @@ SIGNOFF_CORES ?= 4
 # The flow's checks run beside the closure rounds, and the base revision's
 # sign-off and checks beside the ECO's rounds (about 15 GB beside the first
 # round's 25 GB of detailed routing); the ECO revision's sign-off runs last,
-# alone, on ECO_SIGNOFF_CORES threads. The IR feed points come first, since
-# both sign-offs read them. The sign-off's record and the feed points are
-# committed files that the steps write.
+# alone, on ECO_SIGNOFF_CORES threads, with its own checks beside it. The
+# IR feed points come first, since both sign-offs read them. The sign-off's
+# record and the feed points are committed files that the steps write.
 FLOW_STEPS        = synth floorplan place cts grt route finish gds
 CLOSURE_STEPS     = closure-round-tree closure-round-ports closure-round-wires closure-round-final \
                     closure-round-finish
@@ -293,7 +293,7 @@ ECO_STEPS         = eco-round-repair eco-round-split eco-round-setup eco-round-s
                     eco-round-finish
 SIGNOFF_STEPS     = $(FLOW_STEPS) power-sources bg:signoff-flow-checks $(CLOSURE_STEPS) \
                     bg:signoff-base-checks $(ECO_STEPS) signoff-eco-last
-ECO_SIGNOFF_CORES ?= 12
+ECO_SIGNOFF_CORES ?= 11
 
 signoff:
 	scripts/signoff_steps.sh --own runs/signoff.csv --own signoff/ucm_slice.sources.toml \
@@ -340,14 +340,24 @@ signoff-eco-checks:
 	$(MAKE) signoff-revision REVISION_CONFIG=signoff/ucm_slice_eco.toml CHECK_VARIANT=eco
 
 signoff-eco-last:
-	$(MAKE) signoff-eco-checks SIGNOFF_CORES=$(ECO_SIGNOFF_CORES)
+	$(MAKE) signoff-eco-checks SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) OWN_CHECKS_BESIDE=1
+
+# With OWN_CHECKS_BESIDE=1 the own checks run one after another beside the
+# command instead of after it (run clean1's took 12 minutes after the ECO's
+# sign-off)
+OWN_CHECKS_BESIDE ?= 0
 
 signoff-revision:
 	@test -f $(FINAL_ODB) || { echo "$(REVISION_CONFIG): no database $(FINAL_ODB)"; exit 1; }
-	failed=""; \
-	for check in signoff-command $(OWN_CHECKS); do \
+	failed=""; command=""; checks="signoff-command $(OWN_CHECKS)"; \
+	if [ "$(OWN_CHECKS_BESIDE)" = 1 ]; then \
+	  $(MAKE) signoff-command REVISION_CONFIG=$(REVISION_CONFIG) CHECK_VARIANT=$(CHECK_VARIANT) & command=$$!; \
+	  checks="$(OWN_CHECKS)"; \
+	fi; \
+	for check in $$checks; do \
 	  $(MAKE) $$check REVISION_CONFIG=$(REVISION_CONFIG) CHECK_VARIANT=$(CHECK_VARIANT) || failed="$$failed $$check"; \
 	done; \
+	if [ -n "$$command" ]; then wait $$command || failed="$$failed signoff-command"; fi; \
 	if [ -n "$$failed" ]; then echo "$(REVISION_CONFIG): failed:$$failed"; exit 1; fi
 
 # The command stands alone in its recipe, since make -n runs every line that
@@ -526,7 +536,8 @@ check-views-fails:
 # ==============================================================================
 
 .PHONY: closure closure-eco closure-stage closure-route closure-result closure-finish closure-fails \
-        eco-candidates-closure $(CLOSURE_STEPS) $(ECO_STEPS) closure-stage-more closure-met-test
+        eco-candidates-closure $(CLOSURE_STEPS) $(ECO_STEPS) closure-stage-more closure-met-test \
+        closure-stage-unless-met
 
 # Each revision is a flow variant of its own beside the base, which it reads
 # and never writes. The ECO revision adds its own SDC and a cap on changed
@@ -641,7 +652,8 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
                CLOSURE_SDC=$(CURDIR)/flow/ucm_slice_eco.sdc \
                CLOSURE_SLEW_MARGIN=28 CLOSURE_SLEW_GUARD=25 CLOSURE_HOLD_MARGIN=2 CLOSURE_CHANGE_CAP=4 \
                CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=0 \
-               CLOSURE_HOLD_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25 CLOSURE_CORES=8
+               CLOSURE_HOLD_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25 CLOSURE_CORES=8 \
+               CLOSURE_MET_ARGS=--data-slew
 
 # Nets routed again over the changed cells come out slower than they were:
 # in run eco5, seven such nets that the repair had not changed went from 72
@@ -658,15 +670,20 @@ ECO_SETTINGS = CLOSURE_VARIANT=eco CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_s
 #   round before met both at its routed result; two pins of another net
 #   routed again came out at 92.0 ps;
 # - eco does the same on that result.
-# The last two also give a hold endpoint that misses by its routed wires a
-# buffer of its own ahead of the pin (CLOSURE_HOLD_SPLITS): in run clean1,
-# hold repair met bank 5's wd_in[12] by its estimate in each of the first
-# four rounds and each routed it at -4.2 to -4.4 ps at FF; the eco_slew
-# round with the split on eco_setup's result (trial hold1) routed at +0.2 ps.
+# The last three also give a hold endpoint under their hold margin by its
+# routed wires a buffer of its own ahead of the pin (CLOSURE_HOLD_SPLITS):
+# in run clean1, hold repair met bank 5's wd_in[12] by its estimate in each
+# of the first four rounds and each routed it at -4.2 to -4.4 ps at FF; the
+# eco_slew round with the split on eco_setup's result (trial hold1) routed
+# at +0.2 ps. In run clean1 eco_setup's result missed only that endpoint,
+# so with the split there the last two rounds may find nothing to repair,
+# and a round whose base round met every limit is taken from it
+# (closure-stage-unless-met).
 ECO_ROUND_REPAIR = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_repair
 ECO_ROUND_SPLIT  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_split CLOSURE_SLEW_SPLITS=1 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_repair/6_1_fill.odb
-ECO_ROUND_SETUP  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_setup CLOSURE_SLEW_SPLITS=1 CLOSURE_SETUP_MARGIN=5 \
+ECO_ROUND_SETUP  = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_setup CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_SPLITS=1 \
+                   CLOSURE_SETUP_MARGIN=5 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_split/6_1_fill.odb
 ECO_ROUND_SLEW   = $(ECO_SETTINGS) CLOSURE_VARIANT=eco_slew CLOSURE_SLEW_SPLITS=1 CLOSURE_HOLD_MARGIN=0 CLOSURE_HOLD_SPLITS=1 \
                    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/eco_setup/6_1_fill.odb
@@ -685,16 +702,16 @@ eco-round-repair:
 	$(MAKE) closure-stage $(ECO_ROUND_REPAIR)
 
 eco-round-split:
-	$(MAKE) closure-stage $(ECO_ROUND_SPLIT)
+	$(MAKE) closure-stage-unless-met $(ECO_ROUND_SPLIT)
 
 eco-round-setup:
-	$(MAKE) closure-stage $(ECO_ROUND_SETUP)
+	$(MAKE) closure-stage-unless-met $(ECO_ROUND_SETUP)
 
 eco-round-slew:
-	$(MAKE) closure-stage $(ECO_ROUND_SLEW)
+	$(MAKE) closure-stage-unless-met $(ECO_ROUND_SLEW)
 
 eco-round-final:
-	$(MAKE) closure-stage-more $(ECO_ROUND_FINAL) CLOSURE_MET_ARGS=--data-slew
+	$(MAKE) closure-stage-unless-met $(ECO_ROUND_FINAL) CLOSURE_ROUND_STAGE=closure-stage-more
 
 eco-round-finish:
 	$(MAKE) closure-finish $(ECO_ROUND_FINAL)
@@ -705,8 +722,10 @@ eco-round-finish:
 # CLOSURE_MORE_ROUNDS more times, since each round's changes route some nets
 # again slower than before (run eco5 needed two slew rounds more than
 # planned). Each earlier pass keeps its database, logs and reports as
-# VARIANT_passN. A round whose figures cannot be read stops the target;
-# misses left after the last pass are the sign-off's to judge.
+# VARIANT_passN. A pass whose repair changed no cell ends the passes, since
+# the next would repeat it (run clean1's two further ECO passes changed
+# nothing and took 36 minutes). A round whose figures cannot be read stops
+# the target; misses left after the last pass are the sign-off's to judge.
 CLOSURE_MORE_ROUNDS ?= 2
 CLOSURE_MET_ARGS    ?=
 # The passes' make is written out rather than called through $(MAKE), so
@@ -716,8 +735,9 @@ CLOSURE_STAGE_MAKE  ?= make --no-print-directory
 closure-stage-more:
 	$(CLOSURE_STAGE_MAKE) closure-stage
 	for pass in $$(seq 1 $(CLOSURE_MORE_ROUNDS)) last; do \
-	  $(PYTHON) scripts/closure_met.py $(CLOSURE_MET_ARGS) $(CLOSURE_LOGS)/6_0_closure_result.log; met=$$?; \
-	  if [ $$met = 0 ]; then exit 0; fi; \
+	  $(PYTHON) scripts/closure_met.py $(CLOSURE_MET_ARGS) --repair-log $(CLOSURE_LOGS)/6_0_closure.log \
+	    $(CLOSURE_LOGS)/6_0_closure_result.log; met=$$?; \
+	  if [ $$met = 0 ] || [ $$met = 3 ]; then exit 0; fi; \
 	  if [ $$met != 1 ]; then exit 1; fi; \
 	  if [ $$pass = last ]; then \
 	    echo "closure: $(CLOSURE_VARIANT) still misses after $(CLOSURE_MORE_ROUNDS) more rounds"; exit 0; \
@@ -730,6 +750,28 @@ closure-stage-more:
 	  $(CLOSURE_STAGE_MAKE) closure-stage \
 	    CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/$(CLOSURE_VARIANT)_pass$$pass/6_1_fill.odb || exit 1; \
 	done
+
+# An ECO round whose base round already met every limit by its routed
+# result takes that result as its own and does not run: with nothing to
+# repair it would only route the same nets again. The base round is the
+# variant that holds CLOSURE_BASE. A base round whose figures cannot be
+# read stops the target.
+CLOSURE_ROUND_STAGE ?= closure-stage
+
+closure-stage-unless-met:
+	base_variant=$$(basename $$(dirname $(CLOSURE_BASE))); \
+	$(PYTHON) scripts/closure_met.py $(CLOSURE_MET_ARGS) \
+	  $(WORK_HOME)/logs/asap7/ucm_slice/$$base_variant/6_0_closure_result.log; met=$$?; \
+	if [ $$met = 1 ]; then $(CLOSURE_STAGE_MAKE) $(CLOSURE_ROUND_STAGE); exit $$?; fi; \
+	if [ $$met != 0 ]; then exit 1; fi; \
+	for kind in results logs reports; do \
+	  to=$(WORK_HOME)/$$kind/asap7/ucm_slice/$(CLOSURE_VARIANT); \
+	  rm -rf $$to && mkdir -p $$to || exit 1; \
+	  from=$(WORK_HOME)/$$kind/asap7/ucm_slice/$$base_variant; \
+	  if [ -d $$from ]; then cp -a $$from/. $$to/ || exit 1; fi; \
+	done; \
+	echo "closure: $(CLOSURE_VARIANT) takes $$base_variant's result, which met its limits" \
+	  | tee $(CLOSURE_LOGS)/6_0_closure_taken.log
 
 # Three sessions: repair and placement, detailed routing of the touched nets
 # (a session of its own, flow/closure_common.tcl says why) and the routed

@@ -10,7 +10,9 @@
 #      90 ps at SS, the ECO revision's limit),
 #   1  when one of them misses, which asks for one more round,
 #   2  when the log is missing or a figure cannot be read: a round whose
-#      figures cannot be read is never taken as met.
+#      figures cannot be read is never taken as met,
+#   3  with --repair-log, when the round misses but its repair session
+#      changed no cell, so a further pass on its result would repeat it.
 # The figures are the stage's own, from its extraction with the sign-off's
 # settings; the sign-off judges the final database again.
 import argparse
@@ -24,12 +26,45 @@ FIGURES = {
     "routing": re.compile(r"^closure: (\d+) violations after detailed routing$"),
 }
 
+CHANGES = {
+    "inserted": re.compile(r"^closure: (\d+) cells inserted$"),
+    "resized": re.compile(r"^closure: (\d+) cells resized$"),
+    "moved": re.compile(r"^closure: (\d+) base cells moved$"),
+    "removed": re.compile(r"^closure: (\d+) base cells removed$"),
+}
+
+
+def changed_cells(path):
+    """Cells that the round's repair session changed, or None when unreadable"""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        print(f"closure met: cannot read {path}: {error}")
+        return None
+    found = {}
+    for line in lines:
+        for name, pattern in CHANGES.items():
+            match = pattern.match(line.strip())
+            if match:
+                if name in found:
+                    print(f"closure met: two '{name}' lines in {path}")
+                    return None
+                found[name] = int(match.group(1))
+    missing = [name for name in CHANGES if name not in found]
+    if missing:
+        print(f"closure met: no count of cells {', '.join(missing)} in {path}")
+        return None
+    return sum(found.values())
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="6_0_closure_result.log of the round")
     parser.add_argument("--data-slew", action="store_true",
                         help="also require every data net under 90 ps at SS")
+    parser.add_argument("--repair-log",
+                        help="6_0_closure.log of the round, whose change counts tell whether "
+                             "a further pass could differ")
     args = parser.parse_args()
 
     try:
@@ -69,6 +104,13 @@ def main():
 
     if misses:
         print(f"closure met: no, {'; '.join(misses)} ({args.log})")
+        if args.repair_log:
+            changed = changed_cells(args.repair_log)
+            if changed is None:
+                return 2
+            if changed == 0:
+                print("closure met: the round changed no cell, so a further pass would repeat it")
+                return 3
         return 1
     print(f"closure met: yes, setup {setup_wns} ps at SS, hold {hold_ff} ps at FF, "
           f"no slew miss ({args.log})")
