@@ -11,7 +11,6 @@ module context_end
   // Walk end port
   output logic                    end_valid,
   input  logic                    end_ready,
-  output logic [5:0]              end_context,
   output logic [SLOT_BITS-1:0]    end_slot,
   output logic                    end_match,
   output logic [RESULT_BITS-1:0]  end_result_index,
@@ -21,7 +20,6 @@ module context_end
 
   // Ended walk of each group
   input  logic [WALK_PIPES-1:0]   ended_valid,
-  input  logic [2:0]              ended_index    [WALK_PIPES],
   input  logic [SLOT_BITS-1:0]    ended_slot     [WALK_PIPES],
   input  logic [WALK_PIPES-1:0]   ended_match,
   input  logic [RESULT_BITS-1:0]  ended_result   [WALK_PIPES],
@@ -33,7 +31,6 @@ module context_end
 
   logic                    load;
   logic [WALK_PIPES-1:0]   group_grant;
-  logic [5:0]              next_context;
   logic [SLOT_BITS-1:0]    next_slot;
   logic                    next_match;
   logic [RESULT_BITS-1:0]  next_result;
@@ -60,7 +57,6 @@ module context_end
   assign ended_taken = {WALK_PIPES{load}} & group_grant;
 
   always_comb begin
-    next_context  = '0;
     next_slot     = '0;
     next_match    = 1'b0;
     next_result   = '0;
@@ -68,7 +64,6 @@ module context_end
     next_depth    = '0;
     next_pointer  = '0;
     for (int p = 0; p < WALK_PIPES; p++) begin
-      next_context  = next_context  | ({6{group_grant[p]}} & {3'(p), ended_index[p]});
       next_slot     = next_slot     | ({SLOT_BITS{group_grant[p]}} & ended_slot[p]);
       next_match    = next_match    | (group_grant[p] & ended_match[p]);
       next_result   = next_result   | ({RESULT_BITS{group_grant[p]}} & ended_result[p]);
@@ -93,7 +88,6 @@ module context_end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      end_context      <= next_context;
       end_slot         <= next_slot;
       end_match        <= next_match;
       end_result_index <= next_match ? next_result : '0;

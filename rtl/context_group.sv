@@ -68,10 +68,8 @@ module context_group
   // Walk end
   input  logic                    end_valid,
   input  logic                    end_ready,
-  input  logic [5:0]              end_context,
   input  logic [SLOT_BITS-1:0]    end_slot,
   output logic                    ended_valid,
-  output logic [2:0]              ended_index,
   output logic [SLOT_BITS-1:0]    ended_slot,
   output logic                    ended_match,
   output logic [RESULT_BITS-1:0]  ended_result,
@@ -144,9 +142,20 @@ module context_group
       refill_arrive[k]  = refill_data_valid && refill_data_context == {GROUP_ID, 3'(k)};
       refill_offered[k] = refill_valid && refill_context == {GROUP_ID, 3'(k)};
       refill_accept[k]  = refill_offered[k] && refill_ready;
-      end_offered[k]    = end_valid && end_context == {GROUP_ID, 3'(k)};
       end_accept[k]     = end_offered[k] && end_ready;
     end
+  end
+
+  // A context's flag is set while its walk end sits in the end unit's offer
+  // register. The end unit loads the register when it is empty or accepted,
+  // so the flag follows the same load. Keeping it here instead of decoding
+  // the register's context number keeps the end unit's outputs off the
+  // groups' ended-walk selection, which feeds the end unit again.
+  always_ff @(posedge clk) begin
+    if (reset)
+      end_offered <= '0;
+    else if (!end_valid || end_ready)
+      end_offered <= {MEMBERS{ended_taken}} & ended_grant;
   end
 
   // ---------------------------------------------------------------------------
@@ -334,7 +343,6 @@ module context_group
   assign ended_valid = |end_eligible;
 
   always_comb begin
-    ended_index    = '0;
     ended_slot     = '0;
     ended_match    = 1'b0;
     ended_result   = '0;
@@ -342,7 +350,6 @@ module context_group
     ended_depth    = '0;
     ended_pointer  = '0;
     for (int k = 0; k < MEMBERS; k++) begin
-      ended_index    = ended_index    | ({3{ended_grant[k]}} & 3'(k));
       ended_slot     = ended_slot     | ({SLOT_BITS{ended_grant[k]}} & slot[k]);
       ended_match    = ended_match    | (ended_grant[k] & match[k]);
       ended_result   = ended_result   | ({RESULT_BITS{ended_grant[k]}} & result[k]);

@@ -110,9 +110,7 @@ module walk_core
   logic [WALK_PIPES-1:0]   wanted_taken;
 
   // End
-  logic [5:0]              end_context;
   logic [WALK_PIPES-1:0]   ended_valid;
-  logic [2:0]              ended_index    [WALK_PIPES];
   logic [SLOT_BITS-1:0]    ended_slot     [WALK_PIPES];
   logic [WALK_PIPES-1:0]   ended_match;
   logic [RESULT_BITS-1:0]  ended_result   [WALK_PIPES];
@@ -176,7 +174,6 @@ module walk_core
     .reset            (reset),
     .end_valid        (end_valid),
     .end_ready        (end_ready),
-    .end_context      (end_context),
     .end_slot         (end_slot),
     .end_match        (end_match),
     .end_result_index (end_result_index),
@@ -184,7 +181,6 @@ module walk_core
     .end_depth        (end_depth),
     .end_pointer      (end_pointer),
     .ended_valid      (ended_valid),
-    .ended_index      (ended_index),
     .ended_slot       (ended_slot),
     .ended_match      (ended_match),
     .ended_result     (ended_result),
@@ -283,10 +279,8 @@ module walk_core
       .wanted_taken        (wanted_taken[p]),
       .end_valid           (end_valid),
       .end_ready           (end_ready),
-      .end_context         (end_context),
       .end_slot            (end_slot),
       .ended_valid         (ended_valid[p]),
-      .ended_index         (ended_index[p]),
       .ended_slot          (ended_slot[p]),
       .ended_match         (ended_match[p]),
       .ended_result        (ended_result[p]),
