@@ -103,6 +103,10 @@ cycle after ``end_ready``, once no refill is outstanding. A context whose
 predecessor has not yet ended is not offered. When a walk end is accepted,
 every context that waits for that slot stops waiting.
 
+The walk core holds the offered walk end in one register. Each context
+group keeps a flag per context that is set while that context's end is in
+the register, so the groups never decode which context the register holds.
+
 ====================== ===== ===== ============================================
 Signal                 Dir   Width Meaning
 ====================== ===== ===== ============================================

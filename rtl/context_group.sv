@@ -54,7 +54,7 @@ module context_group
   input  logic [31:0]             refill_data,
   input  logic                    refill_valid,
   input  logic                    refill_ready,
-  input  logic [5:0]              refill_context,
+  input  logic                    refill_direct,
   output logic                    direct_valid,
   output logic [2:0]              direct_index,
   output logic [SLOT_BITS-1:0]    direct_slot,
@@ -89,6 +89,8 @@ module context_group
   logic [MEMBERS-1:0] refill_arrive;
   logic [MEMBERS-1:0] refill_accept;
   logic [MEMBERS-1:0] refill_offered;
+  logic [MEMBERS-1:0] refill_held;
+  logic [MEMBERS-1:0] refill_pick;
   logic [MEMBERS-1:0] end_accept;
   logic [MEMBERS-1:0] end_offered;
 
@@ -140,17 +142,38 @@ module context_group
       start_load[k]     = group_start && start_context[2:0] == 3'(k);
       step_write[k]     = step_valid && step_index == 3'(k);
       refill_arrive[k]  = refill_data_valid && refill_data_context == {GROUP_ID, 3'(k)};
-      refill_offered[k] = refill_valid && refill_context == {GROUP_ID, 3'(k)};
       refill_accept[k]  = refill_offered[k] && refill_ready;
       end_accept[k]     = end_offered[k] && end_ready;
     end
   end
 
-  // A context's flag is set while its walk end sits in the end unit's offer
-  // register. The end unit loads the register when it is empty or accepted,
-  // so the flag follows the same load. Keeping it here instead of decoding
-  // the register's context number keeps the end unit's outputs off the
-  // groups' ended-walk selection, which feeds the end unit again.
+  // ---------------------------------------------------------------------------
+  // Held requests
+  // ---------------------------------------------------------------------------
+
+  // The contexts held in the refill request register and in the end unit's
+  // offer register are tracked here rather than decoded from the registers'
+  // context numbers, so that no path leaves either register, crosses the
+  // groups' request selection and returns to it in one cycle. The flags load
+  // with their registers, when empty or accepted.
+
+  // A waiting request taken by the refill unit, or this group's pick of the
+  // load cycle when the refill unit took a pick's own request (refill_direct)
+  always_ff @(posedge clk) begin
+    if (reset)
+      refill_held <= '0;
+    else if (!refill_valid || refill_ready)
+      refill_held <= {MEMBERS{wanted_taken}} & wanted_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!refill_valid || refill_ready)
+      refill_pick <= pick;
+  end
+
+  assign refill_offered = refill_held | ({MEMBERS{refill_direct}} & refill_pick);
+
+  // Walk end in the offer register
   always_ff @(posedge clk) begin
     if (reset)
       end_offered <= '0;

@@ -14,6 +14,7 @@ module context_refill
   output logic [5:0]            refill_context,
   output logic [SLOT_BITS-1:0]  refill_slot,
   output logic [6:0]            refill_byte,
+  output logic [WALK_PIPES-1:0] refill_direct,
 
   // Requests of this cycle's C5 picks
   input  logic [WALK_PIPES-1:0] direct_valid,
@@ -95,6 +96,14 @@ module context_refill
       refill_valid <= 1'b0;
     else if (load)
       refill_valid <= next_valid;
+  end
+
+  // Group whose pick's own request the register holds
+  always_ff @(posedge clk) begin
+    if (reset)
+      refill_direct <= '0;
+    else if (load)
+      refill_direct <= (|wanted_valid) ? '0 : direct_grant;
   end
 
   always_ff @(posedge clk) begin

@@ -108,6 +108,7 @@ module walk_core
   logic [SLOT_BITS-1:0]    wanted_slot    [WALK_PIPES];
   logic [6:0]              wanted_byte    [WALK_PIPES];
   logic [WALK_PIPES-1:0]   wanted_taken;
+  logic [WALK_PIPES-1:0]   refill_direct;
 
   // End
   logic [WALK_PIPES-1:0]   ended_valid;
@@ -156,6 +157,7 @@ module walk_core
     .refill_valid   (refill_valid),
     .refill_ready   (refill_ready),
     .refill_context (refill_context),
+    .refill_direct  (refill_direct),
     .refill_slot    (refill_slot),
     .refill_byte    (refill_byte),
     .direct_valid   (direct_valid),
@@ -267,7 +269,7 @@ module walk_core
       .refill_data         (refill_data),
       .refill_valid        (refill_valid),
       .refill_ready        (refill_ready),
-      .refill_context      (refill_context),
+      .refill_direct       (refill_direct[p]),
       .direct_valid        (direct_valid[p]),
       .direct_index        (direct_index[p]),
       .direct_slot         (direct_slot[p]),
