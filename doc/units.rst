@@ -103,9 +103,11 @@ cycle after ``end_ready``, once no refill is outstanding. A context whose
 predecessor has not yet ended is not offered. When a walk end is accepted,
 every context that waits for that slot stops waiting.
 
-The walk core holds the offered walk end in one register. Each context
-group keeps a flag per context that is set while that context's end is in
-the register, so the groups never decode which context the register holds.
+The walk core holds the offered walk end and the refill request each in one
+register. Each context group keeps a flag per context that is set while
+that context's request is in one of them, so the groups never decode which
+context a register holds, and no path runs from either register through
+the groups' request selection back to it.
 
 ====================== ===== ===== ============================================
 Signal                 Dir   Width Meaning
