@@ -410,19 +410,20 @@ The RTL is frozen at the ``rtl/`` folder of commit 65ce84e. The outline
 that the floorplan gives it is listed below. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-One change followed, for a report. The closure runs found the slowest paths
-of the design leaving the end unit's offer register and the refill request
-register, crossing every context group's request selection and returning to
-the same unit in one cycle. The groups now track which of their contexts
-those registers hold (unit interfaces, sections 2.2 and 2.3). The ports'
-behavior is unchanged cycle by cycle.
-
 ============ ====================== ============
 Outline      Size (um)              Area (um2)
 ============ ====================== ============
 die          357.210 x 224.640      80,243.6
 core         352.890 x 220.320      77,748.7
 ============ ====================== ============
+
+One RTL change followed, for a report (commits 2d4b67b and 1ff7af8). The
+closure runs found the slowest paths of the design leaving the end unit's
+offer register and the refill request register, crossing every context
+group's request selection and returning to the same unit in one cycle. The
+groups now track which of their contexts those registers hold (unit
+interfaces, sections 2.2 and 2.3). The ports' behavior is unchanged cycle
+by cycle, and the outline stays.
 
 7.2 Regions
 -----------

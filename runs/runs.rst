@@ -135,6 +135,14 @@ hold1    ECO 4 with none   +5.1     0.0      +0.2   none      0    not read
          routed
 hold1    ECO,       func   +5.1     0.0      +0.2   none      0    not read
          sign-off
+clean2   placement  none   -21.2    -25.8    none   none      none not read
+clean2   global     none   -34.9    -154.2   none   0         none not read
+         route
+flags1   placement, none   -35.0    -250.8   none   none      none not read
+         end flag
+flags1   placement  none   +16.0    0.0      none   none      none not read
+flags1   global     none   0.0      0.0      none   0         none not read
+         route
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -204,3 +212,12 @@ Each decisive run has a record in this folder.
   rounds with their hold miss and its cause, and trial hold1 (the hold1
   rows), the ECO's slew round with a hold buffer ahead of the missing pin,
   on run clean1's third ECO round, with its sign-off.
+- ``clean2.rst``: ``make signoff`` from a clean clone of commit 83889e6,
+  stopped after routing for run clean3: stage times and checksums against
+  run clean1 (the clean2 rows: placed figures and the flow's global-route
+  report).
+- ``flags1.rst``: the cause of the end unit's and refill unit's long paths
+  (a round trip from each register through the context groups), the
+  groups' held-request flags that remove it, the port-trace comparison of
+  the change, and its placement and global route against run clean2's
+  (the flags1 rows; placed figures without a mode, like run clean2's).

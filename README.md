@@ -66,7 +66,24 @@ database before the closure stage (`runs/full2.rst`).
 
 ## Status
 
-Both revisions are signed off. The base revision (run closure7's final
+Main has moved past the released databases. Commits 2d4b67b and 1ff7af8
+changed the RTL for the cause of the end unit's and refill unit's slowest
+paths (run flags1, `runs/flags1.rst`): each context group now tracks which
+of its contexts the end unit's offer register and the refill request
+register hold, instead of decoding the registers' context numbers, which
+made a round trip from each register through every group and back in one
+cycle. The ports' behavior is unchanged cycle by cycle (port traces of all
+twelve testbench tests equal before and after), and the function checks
+pass with the same figures. At placement the design went from -21.2 ps to
++16.0 ps of setup at SS, and the flow's global-route report from -34.9 ps
+(TNS -154.2 ps) to 0.0 ps (worst +0.45 ps, TNS 0). Detailed routing,
+the closure rounds, the ECO and the sign-off of the change have not run
+to the end: run clean3, `make signoff` from a clean clone of commit
+e2d6ced, was under way when this status was written (see the open items).
+Run clean2, the same at commit 83889e6 before the change, was stopped
+after its routing for it (`runs/clean2.rst`).
+
+The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
 and `signoff run --release` on it gave SIGNOFF PASS (29 checks, its
 figures within 2% of `runs/signoff.csv`). The ECO revision (run eco5's
@@ -210,21 +227,29 @@ checks), well over the aim of well under eight hours.
 - Open, in `signoff/pending`: clock skew (103.0 ps; 125.6 ps in run
   clean1) and insertion (431.7 ps; 447.9 ps in run clean1) against the
   plan's budget.
-- Open: the ECO revision from one `make signoff` from a clean checkout.
-  Run clean1's misses hold by 4.2 ps at FF on one endpoint; the fix
-  (hold splits in the ECO's last rounds) is in and was tried on run
-  clean1's databases (trial hold1, signed off), but no clean run has
-  made it yet.
+- Open: both revisions of the current RTL from one `make signoff` from a
+  clean checkout (run clean3, commit e2d6ced, under way; figures in
+  `runs/flags1.rst` end at global route). Run clean1's ECO revision missed
+  hold by 4.2 ps at FF on one endpoint; the fix (hold splits from the
+  ECO's third round on) is in and was tried on run clean1's databases
+  (trial hold1, signed off), but no clean run has made it yet.
 - Open: `make signoff` takes longer than the aim of well under eight
   hours (run clean1, above); its ECO rounds and their report took 3 h 56
   min against run eco5's 2 h 37 min, the first round alone 71 minutes.
+  Commit 83889e6 takes a round's base result when it met every limit, ends
+  the further passes once a pass changes no cell (run clean1's two passes
+  took 36 minutes for nothing) and runs the ECO sign-off's own checks
+  beside it (12 minutes after it in run clean1); no clean run has
+  measured the result.
 - Open: a CI trial takes 23 min 15 s, not 20 (the trial of commit d2f634e
   on twelve threads, alone on the machine; 24 min 20 s at the landing
   before on six).
-- Weaknesses found and not yet acted on: the end unit's registers stand
-  beside the result unit, far from the groups' pointer logic; the capture
-  delays work round that in the base revision, and the ECO revision keeps
-  only 2.3 ps of setup on those paths (5.1 ps in run clean1); each ECO
+- Weaknesses found and not yet acted on: the released base revision
+  meets the end unit's paths only through the capture delays, and the
+  released ECO revision keeps 2.3 ps of setup on them (5.1 ps in run
+  clean1); the RTL change above removes their cause, but no routed run
+  has it yet; run clean2's global-route database differed from run
+  clean1's at the same flow inputs (cause not looked into); each ECO
   round routes again the nets over its changed cells and a few of them
   come out slower, which took five rounds to settle; the stage's repair
   figures can read a path better than its routed wires without any change
@@ -237,7 +262,9 @@ checks), well over the aim of well under eight hours.
 
 RTL freeze: the RTL is frozen at the `rtl/` folder of commit 65ce84e, with a
 die of 357.210 x 224.640 um (80,243.6 um2) and a core of 352.890 x 220.320 um
-(77,748.7 um2), as the specification's section 7.1 records.
+(77,748.7 um2), as the specification's section 7.1 records. One change
+followed, for the closure runs' reports (commits 2d4b67b and 1ff7af8, the
+held-request flags above); the released databases are from before it.
 
 ## Layout of the repository
 
@@ -299,8 +326,8 @@ five rounds with its own SDC and a 4% cap on changed cells (variants
 `eco_repair`, `eco_split`, `eco_setup`, `eco_slew` and `eco`, the last
 being the ECO revision). The last round of each revision runs again on
 its own routed result while its figures miss setup, hold or slew (for the
-ECO also a data net over 90 ps), at most twice more, and keeps each
-earlier pass as `VARIANT_passN` (`scripts/closure_met.py` reads the
+ECO also a data net over 90 ps), at most twice more and only while a pass
+changes a cell, and keeps each earlier pass as `VARIANT_passN` (`scripts/closure_met.py` reads the
 figures; `make closure-met-test`, in CI, tries it on rounds' figures and
 the passes with a stand-in round), since the rounds were set on run full2's
 routed database and a clean checkout's placement is not that one (below).
@@ -326,7 +353,11 @@ and leaves out nets under 90 ps on paths under 25 ps of setup slack.
 Each later round repairs what the round before left on its routed result,
 and a net that slew repair leaves over 90 ps (its routed wire being far
 worse than the estimate that repair buffers from) gets a buffer halfway to
-its slow loads. A round's detailed routing took 6 to 30 minutes on 14
+its slow loads. From the third round on, a hold endpoint under the round's
+margin by its routed wires, with 100 ps of setup slack, gets a buffer of
+its own just ahead of the pin. An ECO round whose base round already met
+every limit takes that result as its own and does not run
+(`make closure-stage-unless-met`). A round's detailed routing took 6 to 30 minutes on 14
 threads at 12 to 26 GB (runs closure2 to closure7), and the ECO's first
 round 42 minutes on 8 threads at 24.8 GB (run eco5), so nothing over
 about 15 GB (a sign-off) should run beside it on this 47 GB machine. `CLOSURE_CORES` sets the threads (14 for the base
@@ -345,7 +376,8 @@ with `CHECK_VARIANT` naming the flow variant), and the global-route usage
 and the failing cases run once. The flow's checks run beside the closure
 rounds, and the base revision's sign-off and checks beside the ECO's rounds
 (about 15 GB beside the first round's 25 GB of detailed routing); the ECO
-revision's sign-off runs last, alone, on twelve threads. The target fails
+revision's sign-off runs last on eleven threads, with its own checks
+beside it. The target fails
 if any of them failed. Its steps (each flow stage, each round, each
 revision's sign-off) run through `scripts/signoff_steps.sh`, which stamps
 each finished step with the commit and logs its wall time to
