@@ -597,11 +597,12 @@ CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 # port register's clock net, and run closure4 (5 ps of margin) 7.5 ps of
 # setup. The end unit's paths from end_context to end_pointer lost 7 to
 # 35 ps in each round that buffered them again (runs closure6 and closure7),
-# since their registers stand far apart, and at SS the launch is timed late
-# and the capture early over separate branches of the tree (48 ps apart,
-# 10.7 ps of it given back). The fourth round therefore
-# also delays the capture clock of such flip-flops (capture delays) before
-# it repairs, so that repair need not buffer those long nets again.
+# since they ran through every context group and back, and at SS the launch
+# was timed late and the capture early over separate branches of the tree
+# (48 ps apart, 10.7 ps of it given back). The fourth round therefore also
+# delays the capture clock of flip-flops short of setup whose own paths have
+# room (capture delays) before it repairs. The groups' held-request flags
+# (run flags1) have since removed those paths.
 CLOSURE_ROUND_PORTS = CLOSURE_VARIANT=closure_ports \
                       CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_tree/6_1_fill.odb \
                       CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5

@@ -305,12 +305,13 @@ proc port_register_moves {{report_only 0}} {
 # over again at SS is taken, none clocked more than 20 ps after its
 # launching flip-flop, and a port register only if it stays within 80% of
 # the port-skew limit of its clock's mean. The end unit's end_pointer
-# registers are the case: their launching end_context registers share only
-# the tree's first levels with them, so at SS the launch is timed late and
-# the capture early over about 330 ps of separate tree (48 ps apart, 10.7
-# ps of it given back as reconvergence pessimism, run closure7's third
-# round), and the long wires between the two, which each round has
-# buffered again, came out 7 to 35 ps slower routed than estimated.
+# registers were the case before the context groups held their own request
+# flags (run flags1): their launching end_context registers shared only the
+# tree's first levels with them, so at SS the launch was timed late and the
+# capture early over about 330 ps of separate tree (48 ps apart, 10.7 ps of
+# it given back as reconvergence pessimism, run closure7's third round),
+# and the long wires between the two, which each round buffered again,
+# came out 7 to 35 ps slower routed than estimated.
 set capture_delay_skew 20.0
 set capture_delay_room 150.0
 set capture_delay_buffer BUFx4_ASAP7_75t_L
