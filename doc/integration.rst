@@ -490,3 +490,10 @@ revision, rebuilt from a clean checkout, gave SIGNOFF PASS with
 check-views``; its ECO revision missed hold at FF by 4.2 ps on one SRAM
 write-data pin and is not signed off. Views for hand-off from a clean
 rebuild of both revisions wait for a clean run with the ECO's hold fix.
+
+The RTL has changed once since the released databases, for the closure
+runs' reports: the context groups track which of their contexts the end
+unit's offer register and the refill request register hold (specification,
+section 7.1). The ports' behavior and timing budgets are unchanged, so the
+notes above hold for both, but the released views are of the RTL before
+the change, and views of the changed RTL wait for its clean run.
