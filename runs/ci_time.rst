@@ -167,3 +167,31 @@ landing before this change took 24 min 20 s on six threads.
 
 The trial of commit d2f634e passed in 23 min 15 s alone on the machine,
 with timing-driven global placement in 8 min 16 s.
+
+7. The held-request flags
+=========================
+
+The trial of commit eecd376, the first with the context groups' held-request
+flags (run flags1), passed in 20 min 44 s at nice 10 beside run clean3's
+placement and clock tree. Its flow stages, from their logs:
+
+=============================================== =========
+Step                                            eecd376
+=============================================== =========
+Synthesis (Yosys)                               3:06
+Floorplan (four stages)                         1:34
+3_1 global placement without pins               2:02
+3_2 pin placement                               0:22
+3_3 timing-driven global placement              7:17
+3_4 resizing                                    1:06
+3_5 detailed placement and scan chains          1:49
+Checks of the placed database, in parallel      3:20
+Total                                           20:44
+=============================================== =========
+
+Timing-driven global placement took 7 min 17 s against 8 min 16 s in the
+trial of commit d2f634e, which ran alone. Its placement databases equal
+those of run clean3 and of run flags1 on four threads, bit for bit. The
+aim of 20 minutes is still not reached under this load; no trial of the
+change ran alone.
+

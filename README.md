@@ -241,9 +241,11 @@ checks), well over the aim of well under eight hours.
   took 36 minutes for nothing) and runs the ECO sign-off's own checks
   beside it (12 minutes after it in run clean1); no clean run has
   measured the result.
-- Open: a CI trial takes 23 min 15 s, not 20 (the trial of commit d2f634e
-  on twelve threads, alone on the machine; 24 min 20 s at the landing
-  before on six).
+- Open: CI against its aim of 20 minutes. The trial of commit eecd376
+  (the held-request flags) passed in 20 min 44 s at nice 10 beside run
+  clean3's placement and tree, with timing-driven global placement in
+  7 min 17 s; the trial of commit d2f634e took 23 min 15 s alone
+  (`runs/ci_time.rst`).
 - Weaknesses found and not yet acted on: the released base revision
   meets the end unit's paths only through the capture delays, and the
   released ECO revision keeps 2.3 ps of setup on them (5.1 ps in run
