@@ -143,6 +143,14 @@ flags1   placement, none   -35.0    -250.8   none   none      none not read
 flags1   placement  none   +16.0    0.0      none   none      none not read
 flags1   global     none   0.0      0.0      none   0         none not read
          route
+clean3   global     none   0.0      0.0      none   0         none not read
+         route
+clean3   routed,    none   -23.8    -185.8   none   none      0    not read
+         flow
+clean3   round 1,   none   -18.0    -72.3    -16.6  none      0    not read
+         routed
+clean3   round 2,   none   +0.6     0.0      +4.4   none      0    not read
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -221,3 +229,7 @@ Each decisive run has a record in this folder.
   groups' held-request flags that remove it, the port-trace comparison of
   the change, and its placement and global route against run clean2's
   (the flags1 rows; placed figures without a mode, like run clean2's).
+- ``clean3.rst``: ``make signoff`` from a clean clone of commit e2d6ced,
+  the first with the held-request flags: the flow to GDS and the base
+  revision's rounds finished when the record was written (the clean3
+  rows).

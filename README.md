@@ -76,12 +76,17 @@ cycle. The ports' behavior is unchanged cycle by cycle (port traces of all
 twelve testbench tests equal before and after), and the function checks
 pass with the same figures. At placement the design went from -21.2 ps to
 +16.0 ps of setup at SS, and the flow's global-route report from -34.9 ps
-(TNS -154.2 ps) to 0.0 ps (worst +0.45 ps, TNS 0). Detailed routing,
-the closure rounds, the ECO and the sign-off of the change have not run
-to the end: run clean3, `make signoff` from a clean clone of commit
-e2d6ced, was under way when this status was written (see the open items).
-Run clean2, the same at commit 83889e6 before the change, was stopped
-after its routing for it (`runs/clean2.rst`).
+(TNS -154.2 ps) to 0.0 ps (worst +0.45 ps, TNS 0). Run clean3,
+`make signoff` from a clean clone of commit e2d6ced with the change, was
+under way when this status was written (`runs/clean3.rst`): its flow reached
+GDS in 2 h 7 min (run clean1 2 h 17 min) at -23.8 ps of routed setup in
+the flow's own report (-26.4 ps), and its second base round routed at
++0.6 ps of setup and +4.4 ps of hold at FF with no slew miss and 11 ECO
+candidates, where run clean1's second round had -26.5 ps and -19.9 ps. The
+base revision's last two rounds, its sign-off, the ECO's rounds and the
+ECO's sign-off had not run, so neither revision of the changed RTL is
+signed off. Run clean2, the same at commit 83889e6 before the change, was
+stopped after its routing for it (`runs/clean2.rst`).
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
