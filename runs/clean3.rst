@@ -91,7 +91,20 @@ Its routed result meets every limit of the stage's figures:
    closure: after  ECO candidates 11 (data nets over 90 ps and hold under 5 ps)
 
 Run clean1's second round had routed at -26.5 ps of setup and -19.9 ps of
-hold at FF. The third and fourth rounds (10 ps of setup margin, then the
-capture delays) run next; the base revision's rounds do not stop early,
-since they also buy the ECO's setup margin.
+hold at FF. The base revision's rounds do not stop early, since the later
+ones also buy the ECO's setup margin. The third round (``closure_wires``,
+10 ps of setup margin) took 980 s, changed 29 cells, and routed at +6.9 ps
+of setup, +5.0 ps of hold at FF, no slew miss, no data net over 90 ps and
+no ECO candidate:
+
+.. code-block:: text
+
+   closure: after  setup WNS     6.9 ps, TNS       0.0 ps, 0 endpoints at SS
+   closure: after  hold WNS    18.6 ps at SS,     5.0 ps at FF, 0 endpoints
+   closure: after  0 slew misses, 0 data nets over 90 ps at SS
+   closure: after  ECO candidates 0 (data nets over 90 ps and hold under 5 ps)
+
+The fourth round was running when this record was written, 3 h 22 min
+after the run's start (run clean1 had reached its fourth round after
+4 h 7 min).
 

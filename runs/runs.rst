@@ -151,6 +151,8 @@ clean3   round 1,   none   -18.0    -72.3    -16.6  none      0    not read
          routed
 clean3   round 2,   none   +0.6     0.0      +4.4   none      0    not read
          routed
+clean3   round 3,   none   +6.9     0.0      +5.0   none      0    not read
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records

@@ -82,10 +82,11 @@ under way when this status was written (`runs/clean3.rst`): its flow reached
 GDS in 2 h 7 min (run clean1 2 h 17 min) at -23.8 ps of routed setup in
 the flow's own report (-26.4 ps), and its second base round routed at
 +0.6 ps of setup and +4.4 ps of hold at FF with no slew miss and 11 ECO
-candidates, where run clean1's second round had -26.5 ps and -19.9 ps. The
-base revision's last two rounds, its sign-off, the ECO's rounds and the
-ECO's sign-off had not run, so neither revision of the changed RTL is
-signed off. Run clean2, the same at commit 83889e6 before the change, was
+candidates, where run clean1's second round had -26.5 ps and -19.9 ps.
+Its third round routed at +6.9 ps of setup and +5.0 ps of hold at FF with
+no data net over 90 ps and no ECO candidate. The base revision's fourth
+round, its sign-off, the ECO's rounds and the ECO's sign-off had not run,
+so neither revision of the changed RTL is signed off. Run clean2, the same at commit 83889e6 before the change, was
 stopped after its routing for it (`runs/clean2.rst`).
 
 The released databases below are signed off. The base revision (run closure7's final
