@@ -106,5 +106,5 @@ no ECO candidate:
 
 The fourth round was running when this record was written, 3 h 22 min
 after the run's start (run clean1 had reached its fourth round after
-4 h 7 min).
+4 h 2 min).
 
