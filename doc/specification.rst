@@ -423,7 +423,14 @@ offer register and the refill request register, crossing every context
 group's request selection and returning to the same unit in one cycle. The
 groups now track which of their contexts those registers hold (unit
 interfaces, sections 2.2 and 2.3). The ports' behavior is unchanged cycle
-by cycle, and the outline stays.
+by cycle.
+
+The floorplan script keeps the frozen core for every later netlist, so that
+a change of cell area moves only the starting utilization. It had drawn the
+outline again from each netlist, and the changed RTL's larger netlist gave
+a die of 358.182 x 224.640 um (80,462 um2, run clean3), over
+the frozen outline's upper limit of 80,250 um2. In the frozen core that
+netlist starts at 46.13%.
 
 7.2 Regions
 -----------

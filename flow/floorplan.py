@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.py: die and core from the synthesized cell area
+# floorplan.py: frozen outline and the starting utilization
 # ==============================================================================
 
 import argparse
@@ -13,6 +13,11 @@ import sys
 UTILIZATION = 0.46
 ASPECT      = 1.6
 SITE_WIDTH  = 0.054
+
+# The core was drawn at the starting utilization and aspect ratio from the
+# netlist of RTL freeze, and the outline froze with it. A later netlist keeps
+# this core and only changes the utilization it starts at.
+FROZEN_CORE = (352.890, 220.320)
 
 # Rows, sites and the M4 and M5 tracks all meet every 2.16 um, so the core
 # origin and the macros' corners sit on that grid.
@@ -98,10 +103,11 @@ def main():
     scan_growth *= swapped / max(len(flops), 1)
     scan_area = cell_area + scan_growth
 
-    # Core at the starting utilization and aspect ratio
+    # Core at the starting utilization and aspect ratio, against the frozen one
     core_area   = (scan_area + macro_area) / UTILIZATION
-    core_height = NORTH_ROW + snap(math.sqrt(core_area / ASPECT) - NORTH_ROW, MACRO_GRID)
-    core_width  = snap(core_area / core_height, SITE_WIDTH)
+    drawn_height = NORTH_ROW + snap(math.sqrt(core_area / ASPECT) - NORTH_ROW, MACRO_GRID)
+    drawn_width  = snap(core_area / drawn_height, SITE_WIDTH)
+    core_width, core_height = FROZEN_CORE
     die_width   = core_width + 2 * CORE_MARGIN
     die_height  = core_height + 2 * CORE_MARGIN
     utilization = (scan_area + macro_area) / (core_width * core_height)
@@ -116,7 +122,7 @@ def main():
         ("FLOORPLAN_ASPECT",      f"{core_width / core_height:.4f}"),
     ]
     lines = [
-        "# Outline from the synthesized netlist, written by flow/floorplan.py",
+        "# Frozen outline and the netlist's utilization, written by flow/floorplan.py",
         f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}",
         f"export CORE_AREA = {CORE_MARGIN:.3f} {CORE_MARGIN:.3f} "
         f"{CORE_MARGIN + core_width:.3f} {CORE_MARGIN + core_height:.3f}",
@@ -130,6 +136,8 @@ def main():
     print(f"cells {len(masters) - macros}, flip-flops {len(flops)}, scan flip-flops {swapped}")
     print(f"cell area {cell_area:.1f} um2, after the scan swap {scan_area:.1f} um2")
     print(f"macro area {macro_area:.1f} um2 in {macros} macros")
+    print(f"core at {100 * UTILIZATION:.0f}% {drawn_width:.3f} x {drawn_height:.3f} um, "
+          f"frozen core {core_width:.3f} x {core_height:.3f} um")
     print(f"core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x {die_height:.3f} um")
     print(f"utilization {100 * utilization:.2f}%, aspect {core_width / core_height:.4f}")
 
