@@ -142,7 +142,7 @@ report_checks -path_delay min -scenes fast -fields {slew cap} -digits 1 > $repor
 #   group, so that each of the two wires is about half as long;
 # - a port register clocked more than 80% of the port-skew limit after the
 #   mean of its clock's port registers moves to the input of its leaf buffer,
-#   one buffer earlier.
+#   one buffer earlier, if that net's pins span it and its loads are fast.
 # Every net that an edit changes loses its wires and is routed again. The
 # split slew of 85 ps sits under the ECO revision's 90 ps: that revision
 # keeps this tree, and its SDC's limit on data paths also binds the clock
@@ -232,6 +232,43 @@ proc clock_splits {} {
   return $splits
 }
 
+# A moved register takes the slew of the net above its leaf, and its branch
+# slows that net's other loads. Run clean3 moved u_result_unit.beat_truncated
+# onto a net that met 45 ps at its leaf buffers at SS, 16 um beyond the net's
+# pins. Routed, the leaf buffers came to 59 to 64 ps and the register's clock
+# pin to 68.0 ps at SS and 62.5 ps at TT, over the sign-off's 60 ps at TT.
+# The session cannot see this before routing, since an edited clock net
+# carries no wire until it is routed again. So a register moves only onto a
+# net whose pins already span it and whose loads meet the move slew at SS.
+set port_move_reach 5.0
+set port_move_slew  50.0
+
+proc port_move_refusal {iterm net} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  set slew 0.0
+  foreach other [$net getITerms] {
+    lassign [inst_centre [$other getInst]] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$other isInputSignal]} {
+      set pin  [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  lassign [inst_centre [$iterm getInst]] x y
+  set outside [expr {(max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]) + \
+                      max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])) / double($micron)}]
+  if {$outside > $::port_move_reach} {
+    return [format "%.1f um beyond the pins of %s (at most %.1f um)" $outside [$net getName] $::port_move_reach]
+  }
+  if {$slew > $::port_move_slew} {
+    return [format "%s at %.1f ps at its loads (at most %.1f ps)" [$net getName] $slew $::port_move_slew]
+  }
+  return ""
+}
+
 # Port registers as in the sign-off's port-skew check: registers that an
 # input reaches or that reach an output, scan_en left out, each against the
 # mean arrival of its clock's flip-flops
@@ -290,6 +327,12 @@ proc port_register_moves {{report_only 0}} {
         continue
       }
       set upstream [[[$leaf getInst] findITerm A] getNet]
+      set refusal [port_move_refusal $iterm $upstream]
+      if {$refusal ne ""} {
+        puts [format "closure: port register %s at %.1f ps from the mean of %s stays on its leaf: %s" \
+                $name [expr {$arrival - $mean}] $clock $refusal]
+        continue
+      }
       puts [format "closure: port register %s at %.1f ps from the mean of %s (limit %.1f ps) moves to %s" \
               $name [expr {$arrival - $mean}] $clock $limit [$upstream getName]]
       lappend moves [list $iterm [$iterm getNet] $upstream]
