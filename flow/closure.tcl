@@ -136,10 +136,12 @@ report_checks -path_delay min -scenes fast -fields {slew cap} -digits 1 > $repor
 # ==============================================================================
 
 # The base revision may change its clock tree; the ECO revision keeps it.
-# Two kinds of edit, each found from the extracted timing:
+# Three kinds of edit, each found from the extracted timing:
 # - a clock net whose far loads see more than the split slew at SS gets a
 #   buffer for each group of such loads, halfway between the driver and the
 #   group, so that each of the two wires is about half as long;
+# - a clock net slow at its driver with every slow load near it gets its
+#   driver sized one step up;
 # - a port register clocked more than 80% of the port-skew limit after the
 #   mean of its clock's port registers moves to the input of its leaf buffer,
 #   one buffer earlier, if that net's pins span it and its loads are fast.
@@ -230,6 +232,49 @@ proc clock_splits {} {
     }
   }
   return $splits
+}
+
+# A clock net that is slow at its driver, with every slow load near it, has
+# too weak a driver, and no split helps (run clean3: an ICGx2 driving four
+# leaf buffers over 60 um of wire at 93 ps at SS, 96 ps once routed again,
+# over the ECO revision's 90 ps on its frozen tree). Its driver is sized one
+# step up instead, among the tree's own gate and buffer sizes.
+set clock_driver_steps {
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
+proc clock_driver_resizes {splits} {
+  set block [ord::get_db_block]
+  set split_nets [lmap split $splits {lindex $split 0}]
+  set resizes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in $split_nets} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin  [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || [get_property $pin slew_max] <= $::clock_split_slew} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set step   [lsearch -exact $::clock_driver_steps $master]
+      set next   [lindex $::clock_driver_steps [expr {$step + 1}]]
+      if {$step < 0 || [string range $next 0 2] ne [string range $master 0 2]} {
+        puts [format "closure: clock driver %s (%s) at %.1f ps is not resized" \
+                [$inst getName] $master [get_property $pin slew_max]]
+        continue
+      }
+      puts [format "closure: clock driver %s at %.1f ps goes from %s to %s" \
+              [$inst getName] [get_property $pin slew_max] $master $next]
+      lappend resizes [list $inst $next]
+    }
+  }
+  return $resizes
 }
 
 # A moved register takes the slew of the net above its leaf, and its branch
@@ -512,9 +557,26 @@ global_route -start_incremental
 # them on placement estimates of the split nets and left one at 65.9 ps).
 set splits {}
 set moves  {}
+set resizes {}
 if {$clock_splits_on} {
   set splits [clock_splits]
+  set resizes [clock_driver_resizes $splits]
   apply_clock_edits $splits {}
+  # The sizes change after the splits, whose insertion stops on parasitics
+  # that a changed master leaves stale (EST-0104)
+  foreach resize $resizes {
+    lassign $resize inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set clock_touched [$net getName] $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
   estimate_parasitics -placement
   extract_corners $results_dir/closure_clock.spef
 }
@@ -538,7 +600,7 @@ if {$capture_delays_on} {
   puts "closure: [llength $delays] capture delay buffers inserted"
 }
 if {$clock_splits_on || $port_moves_on || $capture_delays_on} {
-  puts "closure: [llength $splits] clock buffers inserted, [llength $moves] port registers moved, [llength $delays] capture delays, [dict size $clock_touched] clock nets to route again"
+  puts "closure: [llength $splits] clock buffers inserted, [llength $resizes] clock drivers resized, [llength $moves] port registers moved, [llength $delays] capture delays, [dict size $clock_touched] clock nets to route again"
   report_figures clock
 }
 

@@ -119,9 +119,15 @@ puts "closure: [llength $redrawn] wire segments drawn again for the GDS"
 # Routing checks
 # ==============================================================================
 
-set source [open $reports_dir/closure_route_drc.rpt]
-set violations [regexp -all {violation type} [read $source]]
-close $source
+# A round with nothing to route leaves no router report
+if {[file exists $results_dir/closure_route_none.txt]} {
+  puts "closure: no net was routed in this round"
+  set violations 0
+} else {
+  set source [open $reports_dir/closure_route_drc.rpt]
+  set violations [regexp -all {violation type} [read $source]]
+  close $source
+}
 puts "closure: $violations violations after detailed routing"
 if {$violations} {
   error "closure: detailed routing left $violations violations"

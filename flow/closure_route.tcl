@@ -31,7 +31,21 @@ set route_args [list -output_drc $reports_dir/closure_route_drc.rpt -output_maze
                   -droute_end_iter 64 -verbose 1]
 set route_log $::env(LOG_DIR)/closure_route.log
 
-if {[file exists $results_dir/closure_held.txt]} {
+# A round that changed nothing leaves no net to route, and the router stops
+# on a block without guides (DRT-0626, run clean3's last ECO round)
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    set guided 1
+    break
+  }
+}
+
+file delete -force $reports_dir/closure_route_drc.rpt $results_dir/closure_route_none.txt
+if {!$guided} {
+  puts "closure: no net to route, the placed database is the routed one"
+  close [open $results_dir/closure_route_none.txt w]
+} elseif {[file exists $results_dir/closure_held.txt]} {
   # Held wires (closure.tcl): only the touched nets are regular and unrouted
   tee -file $route_log [list detailed_route {*}$route_args]
 } else {

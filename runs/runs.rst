@@ -153,6 +153,18 @@ clean3   round 2,   none   +0.6     0.0      +4.4   none      0    not read
          routed
 clean3   round 3,   none   +6.9     0.0      +5.0   none      0    not read
          routed
+clean3   round 4,   none   +10.2    0.0      +5.0   none      0    not read
+         routed
+clean3   base,      func   +10.2    0.0      +5.0   none      0    not read
+         sign-off
+clean3   ECO 1,     none   -0.4     -0.4     +0.3   none      0    not read
+         routed
+clean3   ECO 2,     none   +1.3     0.0      +2.0   none      0    not read
+         routed
+clean3   ECO 3,     none   +6.2     0.0      +1.9   none      0    not read
+         routed
+clean3   ECO 4,     none   +5.8     0.0      +1.9   none      0    not read
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -232,6 +244,8 @@ Each decisive run has a record in this folder.
   the change, and its placement and global route against run clean2's
   (the flags1 rows; placed figures without a mode, like run clean2's).
 - ``clean3.rst``: ``make signoff`` from a clean clone of commit e2d6ced,
-  the first with the held-request flags: the flow to GDS and the base
-  revision's rounds finished when the record was written (the clean3
-  rows).
+  the first with the held-request flags: the flow to GDS, the base
+  revision's four rounds and its sign-off (SIGNOFF FAIL on the grown die
+  and one port register's clock slew), and the ECO's rounds, left with
+  five clock-tree pins over 90 ps behind a weak clock gate (the clean3
+  rows; ECO hold with 10 ps).
