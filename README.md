@@ -76,18 +76,34 @@ cycle. The ports' behavior is unchanged cycle by cycle (port traces of all
 twelve testbench tests equal before and after), and the function checks
 pass with the same figures. At placement the design went from -21.2 ps to
 +16.0 ps of setup at SS, and the flow's global-route report from -34.9 ps
-(TNS -154.2 ps) to 0.0 ps (worst +0.45 ps, TNS 0). Run clean3,
-`make signoff` from a clean clone of commit e2d6ced with the change, was
-under way when this status was written (`runs/clean3.rst`): its flow reached
-GDS in 2 h 7 min (run clean1 2 h 17 min) at -23.8 ps of routed setup in
-the flow's own report (-26.4 ps), and its second base round routed at
-+0.6 ps of setup and +4.4 ps of hold at FF with no slew miss and 11 ECO
-candidates, where run clean1's second round had -26.5 ps and -19.9 ps.
-Its third round routed at +6.9 ps of setup and +5.0 ps of hold at FF with
-no data net over 90 ps and no ECO candidate. The base revision's fourth
-round, its sign-off, the ECO's rounds and the ECO's sign-off had not run,
-so neither revision of the changed RTL is signed off. Run clean2, the same at commit 83889e6 before the change, was
-stopped after its routing for it (`runs/clean2.rst`).
+(TNS -154.2 ps) to 0.0 ps.
+
+Neither revision of the changed RTL is signed off. Run clean3
+(`runs/clean3.rst`), `make signoff` from a clean clone of commit e2d6ced,
+closed the base revision's timing in its own rounds for the first time
+without a further pass: its fourth round routed at +10.2 ps of setup and
++5.0 ps of hold at FF with no slew miss, where run clean1's had needed a
+further pass to reach +10.3 ps. Its sign-off with `--record` gave SIGNOFF
+FAIL on two checks of 27. The die had grown to 80,462 um2 against the
+frozen outline's 80,250 um2 at most, since the floorplan script drew the
+outline again from the larger netlist; and one port register that the
+second round had moved onto a longer clock net reached 62.5 ps of clock
+slew at TT against 60 ps. Its ECO rounds met setup (+5.8 ps), hold with
+10 ps (+1.9 ps at FF) and 90 ps on every data net, but left five pins of
+one clock gate's net at 96 ps against 90 ps: an ICGx2 too weak for its
+four leaf buffers, which the ECO may not change, and whose net the base
+rounds did not split because its loads all stand near it. The last ECO
+round then changed no cell, and its routing session stopped on a block with
+nothing to route, which ended the run before the ECO's sign-off. Three
+commits fix these at their causes: the floorplan keeps the frozen core
+(64dfa90, starting utilization 46.13%), a port register moves only onto a
+net that already spans it and meets 50 ps (301bbef), and the first base
+round sizes up a clock driver that is slow with every slow load near it,
+while a round with nothing to route skips the router (7dcaa89). Each was
+tried on run clean3's databases, the last two on repair sessions only. Run
+clean4, `make signoff` from a clean clone of commit 7dcaa89, started at
+15:50 UTC on 27 December and was still running when this was written (see
+Open below).
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
@@ -234,20 +250,21 @@ checks), well over the aim of well under eight hours.
   clean1) and insertion (431.7 ps; 447.9 ps in run clean1) against the
   plan's budget.
 - Open: both revisions of the current RTL from one `make signoff` from a
-  clean checkout (run clean3, commit e2d6ced, under way; figures in
-  `runs/flags1.rst` end at global route). Run clean1's ECO revision missed
-  hold by 4.2 ps at FF on one endpoint; the fix (hold splits from the
-  ECO's third round on) is in and was tried on run clean1's databases
-  (trial hold1, signed off), but no clean run has made it yet.
-- Open: `make signoff` takes longer than the aim of well under eight
-  hours (run clean1, above); its ECO rounds and their report took 3 h 56
-  min against run eco5's 2 h 37 min, the first round alone 71 minutes.
-  Commit 83889e6 takes a round's base result when it met every limit, ends
-  the further passes once a pass changes no cell (run clean1's two passes
-  took 36 minutes for nothing) and runs the ECO sign-off's own checks
-  beside it (12 minutes after it in run clean1); no clean run has
-  measured the result.
-- Open: CI against its aim of 20 minutes. The trial of commit eecd376
+  clean checkout. Run clean3 (commit e2d6ced) ended without a verdict for
+  either (above); run clean4 (commit 7dcaa89, clone and stamps in
+  `/var/cache/ucm_clean/7dcaa89`, outside the repository) was under way
+  at this commit. Run clean1's ECO hold miss did not come back in run
+  clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
+  10 ps.
+- Open: `make signoff` against the aim of well under eight hours. Run
+  clean3's steps took 3 h 45 min to the base revision's final database
+  (flow 2 h 7 min, rounds 1 h 38 min; run clean1 5 h 8 min), 1 h 24 min
+  for the ECO's five rounds (run clean1 3 h 35 min), and the base
+  revision's sign-off and checks 63 min beside them. With the ECO's
+  report and sign-off at run clean1's 1 h 27 min, the whole would take
+  about 6 h 36 min, but no run has yet measured it to the end.
+- Open: CI against its aim of 20 minutes. The landing CI of commit
+  ce14e11 passed in 19 min 0 s. The trial of commit eecd376
   (the held-request flags) passed in 20 min 44 s at nice 10 beside run
   clean3's placement and tree, with timing-driven global placement in
   7 min 17 s; the trial of commit d2f634e took 23 min 15 s alone
@@ -255,8 +272,13 @@ checks), well over the aim of well under eight hours.
 - Weaknesses found and not yet acted on: the released base revision
   meets the end unit's paths only through the capture delays, and the
   released ECO revision keeps 2.3 ps of setup on them (5.1 ps in run
-  clean1); the RTL change above removes their cause, but no routed run
-  has it yet; run clean2's global-route database differed from run
+  clean1); the RTL change above removes their cause, and in run clean3
+  the flow's routed worst path ran from the allocator's grant to the
+  refill unit instead, though its fourth round still added two capture
+  delays; a closure session sees a clock net that it edits without any
+  wire until the net is routed again (run clean3: 15.4 ps of slew at the
+  moved port register in the session, 68.0 ps routed), so its clock edits
+  are judged by rules on the routed nets before the edit; run clean2's global-route database differed from run
   clean1's at the same flow inputs (cause not looked into); each ECO
   round routes again the nets over its changed cells and a few of them
   come out slower, which took five rounds to settle; the stage's repair
