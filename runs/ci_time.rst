@@ -195,3 +195,31 @@ those of run clean3 and of run flags1 on four threads, bit for bit. The
 aim of 20 minutes is still not reached under this load; no trial of the
 change ran alone.
 
+
+8. The frozen outline
+=====================
+
+The trial of commit 7dcaa89 (the floorplan in the frozen outline, and the
+closure changes after run clean3, which CI does not run) passed in
+12 min 28 s at nice 10 beside run clean4's placement and tree. Its flow
+stages, from their logs:
+
+=============================================== =========
+Step                                            7dcaa89
+=============================================== =========
+Synthesis (Yosys)                               2:07
+Floorplan (four stages)                         0:58
+3_1 global placement without pins               1:18
+3_2 pin placement                               0:12
+3_3 timing-driven global placement              4:26
+3_4 resizing                                    0:39
+3_5 detailed placement and scan chains          0:53
+Total                                           12:28
+=============================================== =========
+
+Every stage was faster than in the trial of commit eecd376, synthesis too,
+whose input did not change, and run clean4's own synthesis and placement
+took 138 s and 631 s against run clean3's 213 s and 1,044 s. So the
+machine ran faster on this day, and the share of the outline in the gain
+is not known. The placement database equals run clean4's (eight threads
+both), bit for bit.
