@@ -214,7 +214,7 @@ Floorplan (four stages)                         0:58
 3_3 timing-driven global placement              4:26
 3_4 resizing                                    0:39
 3_5 detailed placement and scan chains          0:53
-Total                                           12:28
+Wall time of .ci/run                            12:28
 =============================================== =========
 
 Every stage was faster than in the trial of commit eecd376, synthesis too,
