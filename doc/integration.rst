@@ -496,4 +496,7 @@ runs' reports: the context groups track which of their contexts the end
 unit's offer register and the refill request register hold (specification,
 section 7.1). The ports' behavior and timing budgets are unchanged, so the
 notes above hold for both, but the released views are of the RTL before
-the change, and views of the changed RTL wait for its clean run.
+the change, and views of the changed RTL wait for its clean run. The die
+stays at 357.210 x 224.640 um with the change: its first clean run (run
+clean3) had drawn a die 0.972 um wider from the larger netlist, which the
+floorplan no longer does, so the pins, bands and feed points above hold.
