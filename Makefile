@@ -535,7 +535,7 @@ check-views-fails:
 # Closure on the routed database
 # ==============================================================================
 
-.PHONY: closure closure-eco closure-stage closure-route closure-result closure-finish closure-fails \
+.PHONY: closure closure-eco closure-stage closure-attempt closure-route closure-result closure-finish closure-fails \
         eco-candidates-closure $(CLOSURE_STEPS) $(ECO_STEPS) closure-stage-more closure-met-test \
         closure-stage-unless-met
 
@@ -787,7 +787,20 @@ CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES)
 	        CLOSURE_SLEW_GUARD=$(CLOSURE_SLEW_GUARD) CLOSURE_SLEW_SPLITS=$(CLOSURE_SLEW_SPLITS) \
 	        CLOSURE_HOLD_SPLITS=$(CLOSURE_HOLD_SPLITS)
 
+# A round whose routing leaves violations runs once more, with the nets of
+# those violations routed again instead of held
 closure-stage:
+	rm -f $(CLOSURE_RESULTS)/closure_release.txt $(CLOSURE_LOGS)/6_0_closure_result.log
+	if $(MAKE) closure-attempt; then exit 0; fi; \
+	grep -q "^closure: detailed routing left" $(CLOSURE_LOGS)/6_0_closure_result.log || exit 1; \
+	grep -o "net:[^ ]*" $(CLOSURE_REPORTS)/closure_route_drc.rpt | sed "s/^net://" | sort -u \
+	  > $(CLOSURE_RESULTS)/closure_release.txt; \
+	[ -s $(CLOSURE_RESULTS)/closure_release.txt ] || exit 1; \
+	echo "closure: routing left violations on $$(wc -l < $(CLOSURE_RESULTS)/closure_release.txt) nets, the round runs again"; \
+	$(MAKE) closure-attempt; status=$$?; \
+	rm -f $(CLOSURE_RESULTS)/closure_release.txt; exit $$status
+
+closure-attempt:
 	mkdir -p $(CLOSURE_LOGS)
 	/usr/bin/time -o $(CLOSURE_LOGS)/6_0_closure.time -f "closure: repair session %e s, peak memory %M kB" \
 	  $(CLOSURE_RUN) RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run

@@ -925,6 +925,27 @@ foreach inst [concat $inserted $resized $moved] {
 dict for {name net} $clock_touched {
   dict set touched $name $net
 }
+
+# Nets of the violations that the round's first attempt left are routed
+# again from their guides instead of held (run clean4: a held M2 wire
+# beside a changed cell kept one short through 64 router iterations)
+set release_file $results_dir/closure_release.txt
+if {[file exists $release_file]} {
+  set source [open $release_file]
+  set released 0
+  set missing  0
+  foreach name [split [string trim [read $source]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr missing
+    } elseif {![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr released
+    }
+  }
+  close $source
+  puts "closure: $released held nets of the last attempt's violations are routed again, $missing not found"
+}
 set guided 0
 dict for {name net} $touched {
   set wire [$net getWire]
