@@ -92,7 +92,9 @@ violations routed again from their guides instead of held.
 
 The second attempt was tried by hand on run clean4's databases with the
 scripts of commit a2a415c (``make closure-attempt`` with the two nets of
-the violation in the release list). Its repair made the same 752 changes,
+the violation in the release list, written by the same grep that
+``make closure-stage`` runs; the stage's own retry has not yet run end to
+end). Its repair made the same 752 changes,
 the release list put ``net56675`` among the touched nets, and detailed
 routing took 24 min at 26.1 GB and ended with no violation. The routed
 result lost far more against its estimate than run clean3's first round
