@@ -100,10 +100,20 @@ commits fix these at their causes: the floorplan keeps the frozen core
 net that already spans it and meets 50 ps (301bbef), and the first base
 round sizes up a clock driver that is slow with every slow load near it,
 while a round with nothing to route skips the router (7dcaa89). Each was
-tried on run clean3's databases, the last two on repair sessions only. Run
-clean4, `make signoff` from a clean clone of commit 7dcaa89, started at
-15:50 UTC on 27 December and was still running when this was written (see
-Open below).
+tried on run clean3's databases, the last two on repair sessions only.
+
+Run clean4 (`runs/clean4.rst`), `make signoff` from a clean clone of
+commit 7dcaa89, reached GDS in the frozen outline in 1 h 33 min, at
+-40.8 ps of routed setup in the flow's own report. Its first base round
+sized up five clock gates and split 28 clock nets, and its routing left
+one M2 short beside a held wire, which stopped the run. Commit a2a415c
+runs such a round once more with the held nets of the violations routed
+again; tried by hand on run clean4's round, the second attempt routed with
+no violation, but at -69.4 ps of setup against its estimate of +0.4 ps
+(run clean3's first round: -18.0 ps), on a reset path into a walk gate's
+enable. Run clean5, `make signoff` from a clean clone of commit a2a415c,
+started at 18:01 UTC and was in global routing when this was written; its
+placement and tree databases equal run clean4's bit for bit.
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
@@ -250,10 +260,10 @@ checks), well over the aim of well under eight hours.
   clean1) and insertion (431.7 ps; 447.9 ps in run clean1) against the
   plan's budget.
 - Open: both revisions of the current RTL from one `make signoff` from a
-  clean checkout. Run clean3 (commit e2d6ced) ended without a verdict for
-  either (above); run clean4 (commit 7dcaa89, clone and stamps in
-  `/var/cache/ucm_clean/7dcaa89`, outside the repository) was under way
-  at this commit. Run clean1's ECO hold miss did not come back in run
+  clean checkout. Runs clean3 (commit e2d6ced) and clean4 (commit
+  7dcaa89) ended without a verdict for either (above); run clean5 (commit
+  a2a415c, clone and stamps in `/var/cache/ucm_clean/a2a415c`, outside
+  the repository) was under way at this commit. Run clean1's ECO hold miss did not come back in run
   clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
   10 ps.
 - Open: `make signoff` against the aim of well under eight hours. Run
@@ -278,7 +288,9 @@ checks), well over the aim of well under eight hours.
   delays; a closure session sees a clock net that it edits without any
   wire until the net is routed again (run clean3: 15.4 ps of slew at the
   moved port register in the session, 68.0 ps routed), so its clock edits
-  are judged by rules on the routed nets before the edit; run clean2's global-route database differed from run
+  are judged by rules on the routed nets before the edit, and its repair
+  times the edited nets' loads without those wires (likely the cause of
+  run clean4's first round routing 69.8 ps below its estimate); run clean2's global-route database differed from run
   clean1's at the same flow inputs (cause not looked into); each ECO
   round routes again the nets over its changed cells and a few of them
   come out slower, which took five rounds to settle; the stage's repair
