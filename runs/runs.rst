@@ -165,6 +165,14 @@ clean3   ECO 3,     none   +6.2     0.0      +1.9   none      0    not read
          routed
 clean3   ECO 4,     none   +5.8     0.0      +1.9   none      0    not read
          routed
+clean4   global     none   -23.1    -269.7   none   0         none not read
+         route
+clean4   routed,    none   -40.8    -679.8   none   none      0    not read
+         flow
+clean4   round 1,   none   -69.4    -2073.5  -19.1  none      0    not read
+         second
+         attempt,
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -249,3 +257,7 @@ Each decisive run has a record in this folder.
   and one port register's clock slew), and the ECO's rounds, left with
   five clock-tree pins over 90 ps behind a weak clock gate (the clean3
   rows; ECO hold with 10 ps).
+- ``clean4.rst``: ``make signoff`` from a clean clone of commit 7dcaa89,
+  in the frozen outline: the flow to GDS, the first base round's clock
+  edits and its routing short, and the round's second attempt, tried by
+  hand (the clean4 rows).
