@@ -282,9 +282,10 @@ proc clock_driver_resizes {splits} {
 # onto a net that met 45 ps at its leaf buffers at SS, 16 um beyond the net's
 # pins. Routed, the leaf buffers came to 59 to 64 ps and the register's clock
 # pin to 68.0 ps at SS and 62.5 ps at TT, over the sign-off's 60 ps at TT.
-# The session cannot see this before routing, since an edited clock net
-# carries no wire until it is routed again. So a register moves only onto a
-# net whose pins already span it and whose loads meet the move slew at SS.
+# The session's placement estimate of the edited net read 15.4 ps at the
+# register, since it cannot see the routed detour. So a register moves only
+# onto a net whose pins already span it and whose loads meet the move slew
+# at SS.
 set port_move_reach 5.0
 set port_move_slew  50.0
 

@@ -111,7 +111,11 @@ The worst path runs from the core reset synchronizer's second stage,
 clocked at 412.1 ps, through fourteen buffers of the reset's fanout to the
 enable of group 2's context 4 walk gate (an ICGx8DC, with 64.5 ps of
 setup), clocked at 229.6 ps at the top of its branch. The round's repair
-session timed the 55 clock nets that it had edited without any wire, since
-an edited clock net carries no parasitics until it is routed, which is the
-likely cause of the gap. It was not looked into further, and the later
+session timed the 55 clock nets that it had edited by their placement
+estimates. A repair-session trial with a script change, not committed,
+that left nets without wires out of the file it read back gave the same
+figures after the clock edits to 0.1 ps, since the extraction writes no
+entry for such nets. Those estimates read a moved register's clock pin at
+15.4 ps where the routed net gave 68.0 ps in run clean3. The gap between
+estimate and routed result was not looked into further, and the later
 rounds did not run on this result.

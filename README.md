@@ -285,12 +285,12 @@ checks), well over the aim of well under eight hours.
   clean1); the RTL change above removes their cause, and in run clean3
   the flow's routed worst path ran from the allocator's grant to the
   refill unit instead, though its fourth round still added two capture
-  delays; a closure session sees a clock net that it edits without any
-  wire until the net is routed again (run clean3: 15.4 ps of slew at the
-  moved port register in the session, 68.0 ps routed), so its clock edits
-  are judged by rules on the routed nets before the edit, and its repair
-  times the edited nets' loads without those wires (likely the cause of
-  run clean4's first round routing 69.8 ps below its estimate); run clean2's global-route database differed from run
+  delays; a closure session times a clock net that it edits by its
+  placement estimate until the net is routed again, which can read far
+  faster (run clean3: 15.4 ps of slew at the moved port register in the
+  session, 68.0 ps routed), so port-register moves are judged by rules on
+  the routed nets before the edit, and run clean4's first round routed
+  69.8 ps below its estimate (cause not found); run clean2's global-route database differed from run
   clean1's at the same flow inputs (cause not looked into); each ECO
   round routes again the nets over its changed cells and a few of them
   come out slower, which took five rounds to settle; the stage's repair
