@@ -291,8 +291,9 @@ checks), well over the aim of well under eight hours.
   session, 68.0 ps routed), so port-register moves are judged by rules on
   the routed nets before the edit, and run clean4's first round routed
   69.8 ps below its estimate (cause not found); run clean2's global-route database differed from run
-  clean1's at the same flow inputs, and run clean5's from run clean4's
-  (cause not looked into); each ECO
+  clean1's at the same flow inputs, and run clean5's from run clean4's,
+  whose stage logs are equal line for line apart from times (cause not
+  looked into); each ECO
   round routes again the nets over its changed cells and a few of them
   come out slower, which took five rounds to settle; the stage's repair
   figures can read a path better than its routed wires without any change
