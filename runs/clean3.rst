@@ -103,7 +103,7 @@ no ECO candidate:
    closure: after  0 slew misses, 0 data nets over 90 ps at SS
    closure: after  ECO candidates 0 (data nets over 90 ps and hold under 5 ps)
 
-The stop of 27 December cut the fourth round short, and ``make signoff``
+The run was ended in the fourth round at about 13:30 UTC, and ``make signoff``
 went on from it in the same clone at 13:44 UTC (the stamps held the commit
 of every step before it). The fourth round (``closure``, capture delays)
 took 827 s: 2 capture delay buffers, 9 changed cells, routing 2.6 min. Its
