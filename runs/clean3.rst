@@ -188,15 +188,15 @@ as in every run before.
 
 The ECO rounds ran on the fourth round's database:
 
-=========== ======== ============= ============= =========== =============
+=========== ======== ============= ============= ============ ===========
 Round       Wall (s) Changed cells Setup SS (ps) Hold FF (ps) Slew misses
-=========== ======== ============= ============= =========== =============
-eco_repair  1,817    340           -0.4          +0.3        34
-eco_split   1,147    67            +1.3          +2.0        8
-eco_setup   708      19            +6.2          +1.9        11
-eco_slew    574      8             +5.8          +1.9        5
-eco         780      0             not routed    not routed  5
-=========== ======== ============= ============= =========== =============
+=========== ======== ============= ============= ============ ===========
+eco_repair  1,817    340           -0.4          +0.3         34
+eco_split   1,147    67            +1.3          +2.0         8
+eco_setup   708      19            +6.2          +1.9         11
+eco_slew    574      8             +5.8          +1.9         5
+eco         780      0             not routed    not routed   5
+=========== ======== ============= ============= ============ ===========
 
 Hold is given with the ECO revision's 10 ps of uncertainty, slew misses
 against its 90 ps. After ``eco_slew`` no data net was over 90 ps, and the
