@@ -112,7 +112,7 @@ again; tried by hand on run clean4's round, the second attempt routed with
 no violation, but at -69.4 ps of setup against its estimate of +0.4 ps
 (run clean3's first round: -18.0 ps), on a reset path into a walk gate's
 enable. Run clean5, `make signoff` from a clean clone of commit a2a415c,
-started at 18:01 UTC and was in global routing when this was written; its
+started at 18:01 UTC and had routed (detailed routing in 32 min) when this was written; its
 placement and tree databases equal run clean4's bit for bit.
 
 The released databases below are signed off. The base revision (run closure7's final
