@@ -41,7 +41,7 @@ UNMATCHED    = grep -HE "WARNING STA-0(366|363|349|361|351|354|138)\]" $(1) && \
                  { echo "constraint names an object that does not exist"; exit 1; } || true
 
 .PHONY: ci-place synth floorplan place cts grt route finish gds check-floorplan check-floorplan-fails \
-        unmatched-fails early clean signoff-steps-test
+        unmatched-fails early clean signoff-steps-test spef-estimates-test
 
 # The CI stage: the flow through placement and the checks on its result
 ci-place:
@@ -151,11 +151,15 @@ ci:
 
 ci-function:
 	$(MAKE) -j 1 model-check four-state four-state-fails unmatched-fails signoff-steps-test closure-met-test \
-	  function
+	  spef-estimates-test function
 
 # The resumable runner of make signoff on a throwaway repository
 signoff-steps-test:
 	tests/signoff_steps_test.sh
+
+# The closure sessions' merge of placement estimates into an extracted SPEF
+spef-estimates-test:
+	tests/spef_estimates_test.sh
 
 ci-flow:
 	$(MAKE) -j 1 synth floorplan place

@@ -282,10 +282,13 @@ proc clock_driver_resizes {splits} {
 # onto a net that met 45 ps at its leaf buffers at SS, 16 um beyond the net's
 # pins. Routed, the leaf buffers came to 59 to 64 ps and the register's clock
 # pin to 68.0 ps at SS and 62.5 ps at TT, over the sign-off's 60 ps at TT.
-# The session's placement estimate of the edited net read 15.4 ps at the
-# register, since it cannot see the routed detour. So a register moves only
-# onto a net whose pins already span it and whose loads meet the move slew
-# at SS.
+# The session read 15.4 ps at the register: the SPEF that it read back
+# after the edit lacked the edited net, and a net that the SPEF lacks is
+# timed with no wire at all (shown on run clean4's first round;
+# extract_corners now adds such nets' placement estimates). A move also
+# slows the net's other loads, which the session does not weigh. So a
+# register moves only onto a net whose pins already span it and whose
+# loads meet the move slew at SS.
 set port_move_reach 5.0
 set port_move_slew  50.0
 
@@ -550,7 +553,10 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # After each kind of edit every net is estimated again and the routed ones
-# extracted again, so that no net keeps parasitics from before the edit. The
+# extracted again, so that no net keeps parasitics from before the edit;
+# the edited clock nets, whose wires are gone, take their placement
+# estimates into the SPEF that is read back (extract_corners). Before that
+# was so, they were timed with no wire (run clean4's first round). The
 # port registers are judged with the splits in place, since a split moves
 # the arrivals below it. The base revision's first round makes both kinds of
 # edit; its second round, on the first round's routed result, moves port

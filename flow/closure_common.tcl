@@ -30,7 +30,27 @@ proc is_standard_cell {inst} {
 # rules file, and full1's SPEF came out the same byte for byte without them,
 # so they are not set here.
 
-# One extraction serves the slow and the fast corner, as in the sign-off
+source [file dirname [info script]]/spef_estimates.tcl
+
+# Signal nets of two or more pins without a wire: the clock nets that a
+# session has edited, before they are routed again
+proc wireless_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# One extraction serves the slow and the fast corner, as in the sign-off.
+# The nets without a wire take their placement estimates into each
+# corner's copy of the SPEF (spef_estimates.tcl), since a net that the
+# file lacks would be timed with no wire.
 proc extract_corners {spef} {
   if {![info exists ::process_corner_defined]} {
     define_process_corner -ext_model_index 0 X
@@ -38,9 +58,20 @@ proc extract_corners {spef} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  set wireless [wireless_nets]
+  if {![llength $wireless]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    return
   }
+  set root [file rootname $spef]
+  estimate_parasitics -placement -spef_file ${root}_estimate.spef
+  foreach corner {slow fast} {
+    set added [spef_add_estimates $spef ${root}_estimate_${corner}.spef $wireless ${root}_${corner}.spef]
+    read_spef -corner $corner ${root}_${corner}.spef
+  }
+  puts "closure: [llength $wireless] nets without wires timed from their placement estimates ($added added to the SPEF)"
 }
 
 
