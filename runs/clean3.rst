@@ -158,9 +158,10 @@ three leaf buffers of ``net58090``  44.3 to 45.1 59.0 to 64.0
 ``beat_truncated`` arrival          421.6        384.8
 =================================== ============ ===========
 
-The round's own session saw 15.4 ps at the pin after the move, from the
-placement estimate that an edited clock net keeps until it is routed (the
-extraction writes no net without wires). Commit 301bbef moves a register only onto a net whose pins already
+The round's own session saw 15.4 ps at the pin after the move: the SPEF
+that it read back after the edit lacked the edited net, which was then
+timed with no wire at all (``clean4.rst``, section 5; commit 1766998 adds
+such nets' placement estimates). Commit 301bbef moves a register only onto a net whose pins already
 span it (within 5 um) and whose loads meet 50 ps at SS. A trial of the
 second round's repair session on this run's first-round result, with that
 commit, kept the register on its leaf (15.9 um beyond the net's pins).

@@ -110,12 +110,60 @@ result lost far more against its estimate than run clean3's first round
 The worst path runs from the core reset synchronizer's second stage,
 clocked at 412.1 ps, through fourteen buffers of the reset's fanout to the
 enable of group 2's context 4 walk gate (an ICGx8DC, with 64.5 ps of
-setup), clocked at 229.6 ps at the top of its branch. The round's repair
-session timed the 55 clock nets that it had edited by their placement
-estimates. A repair-session trial with a script change, not committed,
-that left nets without wires out of the file it read back gave the same
-figures after the clock edits to 0.1 ps, since the extraction writes no
-entry for such nets. Those estimates read a moved register's clock pin at
-15.4 ps where the routed net gave 68.0 ps in run clean3. The gap between
-estimate and routed result was not looked into further, and the later
-rounds did not run on this result.
+setup), clocked at 229.6 ps at the top of its branch. This record first
+took the session's figures for placement estimates of the 55 clock nets
+that it had edited; section 5 shows that those nets had no wire at all in
+the session. The later rounds did not run on this result.
+
+5. Cause of the gap
+===================
+
+Three timing sessions were run by hand on this result (``6_1_fill.odb``
+of variant ``closure_tree``), each with the closure stage's own setup
+(``closure_common.tcl``, the SDC of the base revision):
+
+- routed: the result's own SPEF, as the result session reads it;
+- wireless: the 3,025 nets that the round routed lose their wires again,
+  and the session estimates, extracts and reads the SPEF back as the
+  repair session did after its clock edits;
+- merged: as wireless, with the extraction of commit 1766998 (below).
+
+The split net ``clock_split_27_net64715`` (a BUFx16f driving eight leaf
+buffers over 89 um, from (163, 86) down to (169, 22)) and the path to the
+walk gate's enable read:
+
+==================================== ======== ========= ======
+figure                               wireless merged    routed
+==================================== ======== ========= ======
+wire capacitance of the split net    0.0 fF   18.35 fF  22.3 fF
+reset synchronizer's clock pin       339.9 ps 402.8 ps  412.1 ps
+slack of the reset path at SS        +130.6   -19.0     -69.4
+worst setup at SS                    -3.3     -19.0     -69.4
+==================================== ======== ========= ======
+
+The extraction writes a net only if it has a wire, and the timer takes a
+SPEF as the whole of a corner's parasitics: a net that the file lacks is
+timed with its pin loads only, whatever estimate it had before, and a
+second SPEF read for the same corner replaces the first (tried: the
+split net read 0.0 fF again with the placement estimate read first). So
+every clock net that a round edits was timed with no wire until it was
+routed, which is also how run clean3's session read 15.4 ps at the moved
+port register. The nets that repair itself creates are estimated by the
+repair as it goes, and read 17.2 fF in a trial buffer insertion on the
+split net.
+
+Commit 1766998 writes the placement estimate of every net without a wire
+(``estimate_parasitics -placement -spef_file``), adds those nets to a copy
+of each corner's extracted SPEF in its units (``flow/spef_estimates.tcl``,
+tested by ``make spef-estimates-test`` on hand-written cases and seven bad
+inputs) and reads that copy. A routed database has no such net (none in
+this run's flow database), so only sessions after clock edits change.
+
+The merged session still reads the reset path 50.4 ps faster than routed:
+the launch clock 9.3 ps, and the rest on the data nets that the round's
+repair buffered (``wire64932`` to ``wire64931``: 34.8 ps of slew at the
+estimate, 68.4 ps routed), which routed longer through the band than
+their estimates. The split itself chained eight leaves over 89 um, as the
+split's grouping joins loads within 50 um of each other without a bound
+on the group's span; its far leaf came to 91.1 ps of input slew routed.
+Neither has been changed.

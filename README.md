@@ -285,12 +285,17 @@ checks), well over the aim of well under eight hours.
   clean1); the RTL change above removes their cause, and in run clean3
   the flow's routed worst path ran from the allocator's grant to the
   refill unit instead, though its fourth round still added two capture
-  delays; a closure session times a clock net that it edits by its
-  placement estimate until the net is routed again, which can read far
-  faster (run clean3: 15.4 ps of slew at the moved port register in the
-  session, 68.0 ps routed), so port-register moves are judged by rules on
-  the routed nets before the edit, and run clean4's first round routed
-  69.8 ps below its estimate (cause not found); run clean2's global-route database differed from run
+  delays; a closure session timed every clock net that it edited with no wire
+  until the net was routed again, since the SPEF that it read back lacked
+  such nets (run clean3: 15.4 ps of slew at the moved port register in the
+  session, 68.0 ps routed; run clean4's first round routed 69.8 ps below
+  its estimate, on a reset path under a split clock net that read 0.0 fF
+  of wire against 22.3 fF routed). Commit 1766998 adds their placement
+  estimates to the SPEF, and the same session then reads that path at
+  -19.0 ps against -69.4 ps routed; the rest of the gap is the repair's
+  data nets routing longer than estimated, and one split that chains
+  eight leaves over 89 um (`runs/clean4.rst`, section 5). No round has yet
+  routed with the commit, and run clean5 runs without it; run clean2's global-route database differed from run
   clean1's at the same flow inputs, and run clean5's from run clean4's,
   whose stage logs are equal line for line apart from times (cause not
   looked into); each ECO
