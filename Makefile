@@ -792,16 +792,19 @@ CLOSURE_RUN = $(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) NUM_CORES=$(CLOSURE_CORES)
 	        CLOSURE_HOLD_SPLITS=$(CLOSURE_HOLD_SPLITS)
 
 # A round whose routing leaves violations runs once more, with the nets of
-# those violations routed again instead of held
+# those violations routed again instead of held (tests/closure_retry_test.sh
+# puts a stand-in for the attempt in CLOSURE_ATTEMPT_MAKE)
+CLOSURE_ATTEMPT_MAKE ?= $(MAKE)
+
 closure-stage:
 	rm -f $(CLOSURE_RESULTS)/closure_release.txt $(CLOSURE_LOGS)/6_0_closure_result.log
-	if $(MAKE) closure-attempt; then exit 0; fi; \
+	if $(CLOSURE_ATTEMPT_MAKE) closure-attempt; then exit 0; fi; \
 	grep -q "^closure: detailed routing left" $(CLOSURE_LOGS)/6_0_closure_result.log || exit 1; \
 	grep -o "net:[^ ]*" $(CLOSURE_REPORTS)/closure_route_drc.rpt | sed "s/^net://" | sort -u \
 	  > $(CLOSURE_RESULTS)/closure_release.txt; \
-	[ -s $(CLOSURE_RESULTS)/closure_release.txt ] || exit 1; \
+	[ -s $(CLOSURE_RESULTS)/closure_release.txt ] || { rm -f $(CLOSURE_RESULTS)/closure_release.txt; exit 1; }; \
 	echo "closure: routing left violations on $$(wc -l < $(CLOSURE_RESULTS)/closure_release.txt) nets, the round runs again"; \
-	$(MAKE) closure-attempt; status=$$?; \
+	$(CLOSURE_ATTEMPT_MAKE) closure-attempt; status=$$?; \
 	rm -f $(CLOSURE_RESULTS)/closure_release.txt; exit $$status
 
 closure-attempt:
@@ -836,6 +839,7 @@ closure-finish:
 closure-met-test:
 	PYTHON=$(PYTHON) tests/closure_met_test.sh
 	PYTHON=$(PYTHON) tests/closure_more_test.sh
+	tests/closure_retry_test.sh
 
 # The stage refusing a missing base database and a cap that repair breaks
 closure-fails:

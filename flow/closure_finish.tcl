@@ -129,7 +129,11 @@ if {[file exists $results_dir/closure_route_none.txt]} {
   close $source
 }
 puts "closure: $violations violations after detailed routing"
+# The stage's retry looks for this line at the start of a line, which an
+# error's own message does not give ("Error: closure_finish.tcl, 134 ...";
+# run clean5's first round stopped so instead of running once more)
 if {$violations} {
+  puts "closure: detailed routing left $violations violations"
   error "closure: detailed routing left $violations violations"
 }
 if {![design_is_routed]} {
