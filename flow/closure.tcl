@@ -161,28 +161,34 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Groups loads (name x y) by single linkage within the reach, in dbu
+# Groups loads (name x y) so that every two loads of a group lie within the
+# reach, in dbu: a load joins the first group whose every member is within
+# the reach of it, else starts a group. Single linkage had chained loads
+# that were each near the next: run clean4's first round split eight leaf
+# buffers over 89 um onto one buffer, whose far leaf, 64 um from it and
+# the core reset synchronizer's, routed at 91.1 ps of input slew.
 proc group_loads {loads reach} {
   set groups {}
   foreach load $loads {
-    set joined {}
-    set rest {}
-    foreach group $groups {
-      set near 0
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      set near 1
       foreach other $group {
-        if {hypot([lindex $load 1] - [lindex $other 1], [lindex $load 2] - [lindex $other 2]) <= $reach} {
-          set near 1
+        if {hypot([lindex $load 1] - [lindex $other 1], [lindex $load 2] - [lindex $other 2]) > $reach} {
+          set near 0
           break
         }
       }
       if {$near} {
-        set joined [concat $joined $group]
-      } else {
-        lappend rest $group
+        lset groups $index [concat $group [list $load]]
+        set placed 1
+        break
       }
     }
-    lappend rest [concat $joined [list $load]]
-    set groups $rest
+    if {!$placed} {
+      lappend groups [list $load]
+    }
   }
   return $groups
 }
@@ -359,6 +365,7 @@ proc port_register_moves {{report_only 0}} {
     dict for {name arrival} $arrivals {
       set worst [expr {max($worst, abs($arrival - $mean))}]
     }
+    dict set ::port_worst $clock $worst
     puts [format "closure: %d port registers on %s, at most %.1f ps from the mean of its %d flip-flops (limit %.1f ps)" \
             [dict size $arrivals] $clock $worst [llength $all] $limit]
     dict for {name arrival} $arrivals {
@@ -587,13 +594,40 @@ if {$clock_splits_on} {
   estimate_parasitics -placement
   extract_corners $results_dir/closure_clock.spef
 }
+# A move set is kept only if no clock's worst port register comes out
+# further from its mean than before. A register that moves up to the net
+# above its leaf loads that net, which slows the leaf and the registers
+# left on it: in a trial of run clean4's first round with the edited clock
+# nets estimated, seven of the key input buffer's registers at 45 to 48 ps
+# moved and the twelve that could not move went from 46 ps to 59 ps, over
+# the 53.3 ps limit. Such a set is undone.
+set port_worst [dict create]
 if {$port_moves_on} {
   set moves [port_register_moves]
   if {[llength $moves]} {
+    set worst_before $port_worst
     apply_clock_edits {} $moves
     estimate_parasitics -placement
     extract_corners $results_dir/closure_clock.spef
     port_register_moves 1
+    set worse {}
+    dict for {clock worst} $port_worst {
+      if {$worst > [dict get $worst_before $clock] + 0.05} {
+        lappend worse [format "%s %.1f ps against %.1f ps" $clock $worst [dict get $worst_before $clock]]
+      }
+    }
+    if {[llength $worse]} {
+      puts "closure: the [llength $moves] port register moves are undone, since they leave [join $worse {, }]"
+      foreach move $moves {
+        lassign $move iterm old_net new_net
+        $iterm disconnect
+        $iterm connect $old_net
+      }
+      set moves {}
+      estimate_parasitics -placement
+      extract_corners $results_dir/closure_clock.spef
+      port_register_moves 1
+    }
   }
 }
 set delays {}
