@@ -2,15 +2,20 @@
 # ==============================================================================
 # signoff_steps.sh: the steps of make signoff in order, resumable
 # ==============================================================================
-# Usage: scripts/signoff_steps.sh [--own PATH]... STAMP_DIR STEP...
+# Usage: scripts/signoff_steps.sh [--own PATH]... [--docs PATH]...
+#          [--late PATH]... [--early STEP]... STAMP_DIR STEP...
 #
 # Each STEP is a make target of this checkout, run as `make STEP` in the
 # current folder. A step that succeeds gets a stamp in STAMP_DIR holding the
-# commit it ran at. Run again in the same checkout, a step is skipped when
-# its stamp holds the checkout's commit and no step before it ran in this
-# call; once one step runs, every step after it runs again. So a make
-# signoff that a stop cut short goes on from the step it was in, and a
-# changed commit runs every step. A checkout with uncommitted changes to
+# commit it ran at. Run again, a step is skipped when no step before it ran
+# in this call and the files that it reads are the same at the checkout's
+# commit as at its stamp's: every tracked file but the --own and --docs
+# paths, and for an --early step also but the --late paths. Once one step
+# runs, every step after it runs again. So a make signoff that a stop cut
+# short goes on from the step it was in, also at a later commit that
+# changed only documents (--docs: records, notes) or, for the flow's
+# stages (--early), only what they do not read (--late: the closure, ECO,
+# sign-off and check scripts). A checkout with uncommitted changes to
 # tracked or untracked files (ignored files aside) stamps nothing and skips
 # nothing; a committed file that the steps themselves write (--own PATH:
 # the sign-off's record, the IR feed points) does not count as a change.
@@ -28,12 +33,22 @@
 set -uo pipefail
 
 own=()
-while [ "${1:-}" = --own ]; do
-  own+=(":(exclude)$2")
+docs=()
+late=()
+early=" "
+while [ $# -ge 2 ]; do
+  case $1 in
+    --own)   own+=(":(exclude)$2") ;;
+    --docs)  docs+=(":(exclude)$2") ;;
+    --late)  late+=(":(exclude)$2") ;;
+    --early) early+="$2 " ;;
+    --*)     echo "$0: unknown option $1" >&2; exit 2 ;;
+    *)       break ;;
+  esac
   shift 2
 done
 if [ $# -lt 2 ]; then
-  echo "usage: $0 [--own PATH]... STAMP_DIR STEP..." >&2
+  echo "usage: $0 [--own PATH]... [--docs PATH]... [--late PATH]... [--early STEP]... STAMP_DIR STEP..." >&2
   exit 2
 fi
 stamps=$1
@@ -83,13 +98,31 @@ wait_background() {
   return "$failed"
 }
 
+# Whether the files that a step reads are the same at its stamp's commit
+# as at the checkout's
+inputs_unchanged() {
+  local step=$1 stamped=$2 paths
+  paths=(. "${own[@]}" "${docs[@]}")
+  case $early in *" $step "*) paths+=("${late[@]}") ;; esac
+  [ "$stamped" = "$commit" ] && return 0
+  git cat-file -e "$stamped^{commit}" 2>/dev/null || return 1
+  git diff --quiet "$stamped" "$commit" -- "${paths[@]}"
+}
+
 running=0
 for entry in "$@"; do
   step=${entry#bg:}
   stamp="$stamps/$step"
-  if [ "$running" = 0 ] && [ -n "$commit" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$commit" ]; then
-    echo "signoff steps: $step done at $commit, skipped"
-    continue
+  if [ "$running" = 0 ] && [ -n "$commit" ] && [ -f "$stamp" ]; then
+    stamped=$(cat "$stamp")
+    if inputs_unchanged "$step" "$stamped"; then
+      if [ "$stamped" = "$commit" ]; then
+        echo "signoff steps: $step done at $commit, skipped"
+      else
+        echo "signoff steps: $step done at $stamped, its inputs unchanged at $commit, skipped"
+      fi
+      continue
+    fi
   fi
   rm -f "$stamp"
   if [ "$step" != "$entry" ]; then

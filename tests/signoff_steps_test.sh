@@ -9,8 +9,12 @@
 # and run every step again at a new commit. A committed file that the steps
 # write counts as a change unless given with --own, and only that file. A background step (bg:d, which
 # sleeps a second) must not hold up the steps after it, must be waited for,
-# must fail the run when it fails and then run alone when run again. Each
-# case that the runner gets wrong is printed and the test fails.
+# must fail the run when it fails and then run alone when run again. At a
+# later commit a step must be skipped when only --docs paths changed, or
+# only --late paths for an --early step, run when anything else changed
+# or its stamp names an unknown commit, and the runner must refuse an
+# unknown option. Each case that the runner gets wrong is printed
+# and the test fails.
 set -uo pipefail
 
 runner=$(cd "$(dirname "$0")/.." && pwd)/scripts/signoff_steps.sh
@@ -78,6 +82,31 @@ FAIL=d "$runner" steps/bg a bg:d c > /dev/null && { echo "FAIL failing backgroun
                                               expect "background step fails" "a c d"
 "$runner" steps/bg a bg:d c > /dev/null;      expect "after the background failure" "d"
 grep -c " exit 0 commit " steps/times.txt > /dev/null || { echo "FAIL no times logged"; failures=$((failures + 1)); }
+
+# Content of the inputs: a and b are early steps, which do not read late.txt;
+# no step reads notes
+options=(--docs notes --late late.txt --early a --early b)
+mkdir -p steps/content
+echo one > notes && echo one > late.txt && echo one > input.txt
+git add notes late.txt input.txt && git commit -q -m four
+"$runner" "${options[@]}" steps/content a b c > /dev/null; expect "content: first run" "a b c"
+echo two > notes && git commit -q -am notes
+"$runner" "${options[@]}" steps/content a b c > /dev/null; expect "content: a document changed" ""
+echo two > late.txt && git commit -q -am late
+"$runner" "${options[@]}" steps/content a b c > /dev/null; expect "content: a late file changed" "c"
+"$runner" "${options[@]}" steps/content a b c > /dev/null; expect "content: a late file changed, again" ""
+echo two > input.txt && git commit -q -am input
+"$runner" "${options[@]}" steps/content a b c > /dev/null; expect "content: an input of every step changed" "a b c"
+echo three > late.txt && git commit -q -am late2
+"$runner" --docs notes --late late.txt --early a steps/content a b c > /dev/null
+                                              expect "content: a late file read by b" "b c"
+echo 0123456789abcdef0123456789abcdef01234567 > steps/content/a
+"$runner" "${options[@]}" steps/content a b c > /dev/null; expect "content: stamp of an unknown commit" "a b c"
+echo three > notes
+"$runner" "${options[@]}" steps/content a b c > /dev/null; expect "content: uncommitted document" "a b c"
+git checkout -q notes
+"$runner" --later late.txt steps/content a b c > /dev/null 2>&1 && { echo "FAIL unknown option: runner returned 0"; failures=$((failures + 1)); }
+                                              expect "content: unknown option" ""
 
 if [ "$failures" -ne 0 ]; then
   echo "signoff steps: $failures case(s) failed"
