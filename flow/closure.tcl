@@ -600,12 +600,16 @@ if {$clock_splits_on} {
 # left on it: in a trial of run clean4's first round with the edited clock
 # nets estimated, seven of the key input buffer's registers at 45 to 48 ps
 # moved and the twelve that could not move went from 46 ps to 59 ps, over
-# the 53.3 ps limit. Such a set is undone.
+# the 53.3 ps limit. Such a set is undone, and the nets that only the moves
+# had touched get their routed wires back: timed from placement instead,
+# the restored leaf nets of that trial read 60.3 ps where they had read
+# 49.9 ps routed.
 set port_worst [dict create]
 if {$port_moves_on} {
   set moves [port_register_moves]
   if {[llength $moves]} {
     set worst_before $port_worst
+    set touched_before $clock_touched
     apply_clock_edits {} $moves
     estimate_parasitics -placement
     extract_corners $results_dir/closure_clock.spef
@@ -618,10 +622,20 @@ if {$port_moves_on} {
     }
     if {[llength $worse]} {
       puts "closure: the [llength $moves] port register moves are undone, since they leave [join $worse {, }]"
+      set clock_touched $touched_before
       foreach move $moves {
         lassign $move iterm old_net new_net
         $iterm disconnect
         $iterm connect $old_net
+        foreach net [list $old_net $new_net] {
+          set name [$net getName]
+          if {[dict exists $clock_touched $name] || ![dict exists $kept $name] || [$net getWire] ne "NULL"} {
+            continue
+          }
+          set copy [odb::dbWire_create $block 0]
+          $copy append [dict get $kept $name]
+          $copy attach $net
+        }
       }
       set moves {}
       estimate_parasitics -placement
