@@ -111,9 +111,35 @@ runs such a round once more with the held nets of the violations routed
 again; tried by hand on run clean4's round, the second attempt routed with
 no violation, but at -69.4 ps of setup against its estimate of +0.4 ps
 (run clean3's first round: -18.0 ps), on a reset path into a walk gate's
-enable. Run clean5, `make signoff` from a clean clone of commit a2a415c,
-started at 18:01 UTC and had routed (detailed routing in 32 min) when this was written; its
-placement and tree databases equal run clean4's bit for bit.
+enable.
+
+Run clean5 (`runs/clean5.rst`), `make signoff` from a clean clone of
+commit a2a415c, reached GDS in 1 h 27 min with the same placement, tree
+and routed figures as run clean4, and its first round left the same M2
+short. Its retry did not run: the stage looked for a line that the
+result session only gave inside Tcl's error message, so the run stopped
+there. Commit 7ed30e5 fixes that, with a test of the stage's retry shell.
+
+The gap of run clean4's first round had one main cause (`runs/clean4.rst`,
+section 5): the extraction writes only nets with wires, and the timer
+takes a read SPEF as the whole of a corner's parasitics, so every clock
+net that a round edited was timed with no wire until it was routed. A
+split net of 22.3 fF of routed wire read 0.0 fF, and the reset path read
++130.6 ps where it routed at -69.4 ps. Commit 1766998 adds those nets'
+placement estimates to the SPEF (the same session then reads the path at
+-19.0 ps). With the edited nets estimated, a repair-session trial of the
+first round found two more faults, fixed at their causes: a split group
+chained eight leaf buffers over 89 um (5b2f420 bounds every group's span
+to the 50 um reach), and moves of port registers up from their leaf
+slowed the registers left on it past the 53.3 ps limit (70.9 ps after 23
+moves, from 49.9 ps); a move set that leaves a clock's worst offset larger
+is now undone, with the routed wires of the nets that only the moves had
+touched restored (5b2f420, 2922e1a; the second trial read 49.9 ps again
+after the undo). Commit 20cda23 keeps a stamped step of `make signoff`
+while the files that it reads are unchanged, so that such fixes no longer
+rerun the flow's stages, and moves the Makefile's CI, sign-off, views and
+closure sections to `mk/` unchanged. Run clean6, `make signoff` from a
+clean clone of commit 20cda23, started at 20:27 UTC.
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
@@ -262,8 +288,9 @@ checks), well over the aim of well under eight hours.
 - Open: both revisions of the current RTL from one `make signoff` from a
   clean checkout. Runs clean3 (commit e2d6ced) and clean4 (commit
   7dcaa89) ended without a verdict for either (above); run clean5 (commit
-  a2a415c, clone and stamps in `/var/cache/ucm_clean/a2a415c`, outside
-  the repository) was under way at this commit. Run clean1's ECO hold miss did not come back in run
+  a2a415c) stopped in its first round (above); run clean6 (commit
+  20cda23, clone and stamps in `/var/cache/ucm_clean/clean6`, outside the
+  repository) was under way at this commit. Run clean1's ECO hold miss did not come back in run
   clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
   10 ps.
 - Open: `make signoff` against the aim of well under eight hours. Run
@@ -285,17 +312,12 @@ checks), well over the aim of well under eight hours.
   clean1); the RTL change above removes their cause, and in run clean3
   the flow's routed worst path ran from the allocator's grant to the
   refill unit instead, though its fourth round still added two capture
-  delays; a closure session timed every clock net that it edited with no wire
-  until the net was routed again, since the SPEF that it read back lacked
-  such nets (run clean3: 15.4 ps of slew at the moved port register in the
-  session, 68.0 ps routed; run clean4's first round routed 69.8 ps below
-  its estimate, on a reset path under a split clock net that read 0.0 fF
-  of wire against 22.3 fF routed). Commit 1766998 adds their placement
-  estimates to the SPEF, and the same session then reads that path at
-  -19.0 ps against -69.4 ps routed; the rest of the gap is the repair's
-  data nets routing longer than estimated, and one split that chains
-  eight leaves over 89 um (`runs/clean4.rst`, section 5). No round has yet
-  routed with the commit, and run clean5 runs without it; run clean2's global-route database differed from run
+  delays; with the edited clock nets estimated (commit 1766998, above),
+  the session still read run clean4's reset path 50 ps faster than it
+  routed, since the repair's buffered data nets routed longer through the
+  band than their placement estimates (`runs/clean4.rst`, section 5); the
+  estimate of a clock net is also slower than its routed wire (a leaf net
+  read 60.3 ps from placement against 49.9 ps routed); run clean2's global-route database differed from run
   clean1's at the same flow inputs, and run clean5's from run clean4's,
   whose stage logs are equal line for line apart from times (cause not
   looked into); each ECO
