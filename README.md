@@ -316,8 +316,10 @@ checks), well over the aim of well under eight hours.
   the session still read run clean4's reset path 50 ps faster than it
   routed, since the repair's buffered data nets routed longer through the
   band than their placement estimates (`runs/clean4.rst`, section 5); the
-  estimate of a clock net is also slower than its routed wire (a leaf net
-  read 60.3 ps from placement against 49.9 ps routed); run clean2's global-route database differed from run
+  placement estimate of a clock net can also read it slower than its
+  routed wire (the worst port register read 60.3 ps from the mean with
+  the key input buffer's clock nets timed from placement, 49.9 ps with
+  their routed wires); run clean2's global-route database differed from run
   clean1's at the same flow inputs, and run clean5's from run clean4's,
   whose stage logs are equal line for line apart from times (cause not
   looked into); each ECO
