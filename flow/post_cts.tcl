@@ -114,11 +114,24 @@ proc pad_branch {inst count} {
 }
 
 # Branches of each clock, balanced among themselves. The lite_clk root is
-# padded to the core tree below.
+# padded to the core tree below. The reset synchronizers' groups are left
+# as they come: their second stages launch the resets, which reach the
+# enables of the clock gates, and a gate's enable is captured at the gate,
+# at the top of its branch. Padded to the percentile, the core reset
+# synchronizer came 32.9 ps later through one pad buffer, and its paths to
+# three walk and skid gates kept 3.2 to 21.8 ps of setup at SS in run
+# clean4's routed database; each closure round that clocked it later again
+# made them its worst paths (runs clean4 and its trial with the edited
+# clock nets estimated: -69.4 and -51.0 ps). Its stages are on one leaf,
+# and its outgoing paths run through the reset's buffers, so the earlier
+# launch should not cost hold (reasoned, not yet measured).
 set branches {clk {} lite_clk {}}
 foreach inst [$block getInsts] {
   set gate [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
   if {!$gate && ![string match *_group_* [$inst getName]]} {
+    continue
+  }
+  if {[string match *_synchronizer_group_* [$inst getName]]} {
     continue
   }
   set input  [get_pins [$inst getName]/[expr {$gate ? "CLK" : "A"}]]

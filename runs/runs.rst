@@ -173,6 +173,10 @@ clean4   round 1,   none   -69.4    -2073.5  -19.1  none      0    not read
          second
          attempt,
          routed
+clean5   routed,    none   -40.8    -679.8   -67.7  none      none not read
+         flow
+clean5   round 1,   none   +0.4     0.0      +5.0   none      1    not read
+         estimate
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -261,3 +265,8 @@ Each decisive run has a record in this folder.
   in the frozen outline: the flow to GDS, the first base round's clock
   edits and its routing short, and the round's second attempt, tried by
   hand (the clean4 rows).
+- ``clean5.rst``: ``make signoff`` from a clean clone of commit a2a415c:
+  the flow to GDS, and the first base round, whose retry did not run (the
+  clean5 rows; the first is the round's own extraction of the flow's
+  routed database, the second the round's repair estimate, with the
+  router's count of its routed result).
