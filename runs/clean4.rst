@@ -167,3 +167,47 @@ their estimates. The split itself chained eight leaves over 89 um, as the
 split's grouping joins loads within 50 um of each other without a bound
 on the group's span; its far leaf came to 91.1 ps of input slew routed.
 Neither has been changed.
+
+6. Trials of the first round with the fixes
+===========================================
+
+Two trials of the first round ran on this run's flow database, each from
+a work tree: trial1 with commit 5b2f420 (edited clock nets estimated,
+split groups bounded in span, port register moves undone when they leave
+a worse offset), routed by ``make closure-stage`` on 14 threads; trial2
+with commit 2922e1a (the undo gives back the routed wires), repair
+session only, on four threads.
+
+- Clock edits (trial1): 31 splits and two clock drivers sized up (28 and
+  five before the bound on the groups' span). The port registers on
+  ``clk`` came to at most 49.9 ps from the mean with the splits in place
+  (41.0 ps when the split nets read no wire). The moves of 23 port
+  registers up from their leaves left 70.9 ps, and were undone; with the
+  restored nets timed from placement the session read 60.3 ps, and
+  trial2, with their routed wires given back, read 49.9 ps again.
+- Repair (trial1): 1,247 cells inserted, resized or moved (1.46%; 752
+  before). After the clock edits 322 endpoints missed hold (-24.9 ps at
+  FF) and 651 were under 5 ps at FF, against 92 (-59.4 ps) and 184 when
+  the edited nets read no wire. Estimate after repair: +0.4 ps of setup,
+  +5.0 ps of hold at FF.
+- Routing (trial1): 28.9 min at 29.0 GB, then the same M2 short as runs
+  clean4 and clean5, between ``_025334_`` (routed again, since repair gave
+  it a new load) and the held ``net56675``. The two nets are the output
+  and the input of one INVx4 (``_075683_``), and the held net's via lands
+  on the input pin beside the output pin's new access. The stage's retry
+  started as it should (commit 7ed30e5) and was stopped by hand, so that
+  its routing would not meet run clean6's detailed routing in memory.
+- Routed figures of the first attempt, from a timing session on its
+  routed database with the held wires given back (the result session
+  stops on the violation before its figures): setup -51.0 ps (TNS
+  -911.6 ps, 79 endpoints) at SS, hold -10.1 ps at FF, 16 slew misses,
+  76 data nets over 90 ps.
+
+The worst paths are again the core reset synchronizer's, now clocked at
+431.3 ps, to the enables of clock gates clocked at about 230 ps (the key
+input buffer's skid gate, an ICGx8DC with 84.4 ps of setup at -51.0 ps;
+walk gates of groups 2 and 5 at -44.9 to -20.0 ps). In the flow's own
+routed database the synchronizer is clocked at 400.3 ps, 32.9 ps of it in
+the pad buffer that the tree's branch balance put ahead of its group, and
+its paths to three of those gates keep +21.8, +3.2 and +9.9 ps. Commit
+e8f899f leaves the reset synchronizers' groups unpadded.
