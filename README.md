@@ -138,8 +138,18 @@ touched restored (5b2f420, 2922e1a; the second trial read 49.9 ps again
 after the undo). Commit 20cda23 keeps a stamped step of `make signoff`
 while the files that it reads are unchanged, so that such fixes no longer
 rerun the flow's stages, and moves the Makefile's CI, sign-off, views and
-closure sections to `mk/` unchanged. Run clean6, `make signoff` from a
-clean clone of commit 20cda23, started at 20:27 UTC.
+closure sections to `mk/` unchanged.
+
+A trial of the first round with these fixes on run clean4's flow
+database routed at -51.0 ps of setup (TNS -911.6 ps; -69.4 ps and
+-2,073.5 ps before them), again on the core reset synchronizer's paths to
+clock gates' enables (`runs/clean4.rst`, section 6). The tree's branch
+balance had put a pad buffer of 32.9 ps ahead of the synchronizer's group,
+which launches the resets that the gates capture at the top of their
+branches; commit e8f899f leaves the reset synchronizers unpadded. Run
+clean6, `make signoff` from a clean clone of commit e8f899f, started at
+21:14 UTC (a first start at commit 20cda23 was stopped in its global
+route for that commit).
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
@@ -289,7 +299,7 @@ checks), well over the aim of well under eight hours.
   clean checkout. Runs clean3 (commit e2d6ced) and clean4 (commit
   7dcaa89) ended without a verdict for either (above); run clean5 (commit
   a2a415c) stopped in its first round (above); run clean6 (commit
-  20cda23, clone and stamps in `/var/cache/ucm_clean/clean6`, outside the
+  e8f899f, clone and stamps in `/var/cache/ucm_clean/clean6`, outside the
   repository) was under way at this commit. Run clean1's ECO hold miss did not come back in run
   clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
   10 ps.
