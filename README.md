@@ -359,7 +359,8 @@ held-request flags above); the released databases are from before it.
 | `model/` | Python reference model and trie builder |
 | `tests/` | case generator, generated cases in `tests/cases/`, model tests, checker tests |
 | `flow/` | constraints, OpenROAD-flow-scripts configuration, floorplan, pins, grid and scan scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the runner of `make signoff`'s steps |
+| `mk/` | the Makefile's sections for CI, sign-off, views and closure, which the flow's stages do not read |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | table of runs and run records |
 
