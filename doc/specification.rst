@@ -533,7 +533,11 @@ mean arrival is within half a buffer of the 99th percentile of its clock's
 branch means, fixed in the first of two rounds. The branches above it
 of ``clk`` lie in the result unit at the east end, the furthest from the
 root and with the widest gates (leaves up to 271 um apart), and they set
-the insertion delay.
+the insertion delay. The reset synchronizers' groups are not padded: their
+second stages launch the resets that reach the clock gates' enables, which
+are captured at each gate, at the top of its branch, and one pad buffer of
+32.9 ps had left the core reset's paths to three gates 3.2 to 21.8 ps of
+setup at SS once routed (run clean4).
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 since the builder would give them a macro tree of their own and delay the
