@@ -223,3 +223,30 @@ took 138 s and 631 s against run clean3's 213 s and 1,044 s. So the
 machine ran faster on this day, and the share of the outline in the gain
 is not known. The placement database equals run clean4's (eight threads
 both), bit for bit.
+
+9. The Makefile in sections
+===========================
+
+The trial of commit 27acd3b (the Makefile's CI, sign-off, views and
+closure sections moved to ``mk/``, three new tests in the function checks:
+the SPEF estimates, the closure stage's retry and the content-based step
+stamps) ran ``.ci/run`` on a fresh clone with an empty ``HOME`` and only
+``PATH`` in the environment, at nice 10, beside run clean6's placement
+and tree. It passed in 13 min 14 s (794 s). Its flow stages, from their
+logs:
+
+=============================================== =========
+Step                                            27acd3b
+=============================================== =========
+Synthesis (Yosys)                               1:59
+Floorplan (2_1 only; the other three are short) 0:21
+3_1 global placement without pins               1:16
+3_2 pin placement                               0:15
+3_3 timing-driven global placement              4:51
+3_4 resizing                                    0:42
+3_5 detailed placement and scan chains          1:01
+Wall time of .ci/run                            13:14
+=============================================== =========
+
+The placement database equals runs clean4's, clean5's and clean6's, bit
+for bit (sha1 9e53798).
