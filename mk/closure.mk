@@ -32,7 +32,13 @@ CLOSURE_SLEW_SPLITS ?= 0
 # setup slack, get a buffer of their own just ahead of the pin before hold
 # repair
 CLOSURE_HOLD_SPLITS ?= 0
-CLOSURE_WIRE_SCALE  ?= 1
+# Wire estimates of the nets that a round changes are scaled by 1.25 in
+# every round: over the 1,540 data nets of 2 fF or more that a trial of the
+# first round routed again (run clean4's flow database, commit 5b2f420),
+# routed wire capacitance was 1.20 times the unscaled placement estimate at
+# the median, 1.31 at the 75th and 1.45 at the 90th percentile, and the
+# round routed at -51.0 ps of setup against its estimate of +0.4 ps
+CLOSURE_WIRE_SCALE  ?= 1.25
 # The base revision may edit its clock tree (clock nets over the split slew,
 # late port registers); the ECO revision keeps the base's tree
 CLOSURE_CLOCK_SPLITS ?= 1
@@ -54,10 +60,10 @@ CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 # estimated from placement (variant closure_tree). The second repairs the
 # first's routed result with every clock net extracted, moves a port
 # register that the routed tree left late, and keeps 5 ps of setup margin
-# (closure_ports). The third and fourth change no clock net, time the nets
-# they change with wire estimates scaled by 1.25, between the 75th and 90th
-# percentiles of routed to estimated wire capacitance, and keep 10 ps of
-# setup margin (closure_wires, then closure). Each round lost setup and
+# (closure_ports). The third and fourth change no clock net and keep 10 ps
+# of setup margin (closure_wires, then closure). Every round times the nets
+# it changes with wire estimates scaled by 1.25 (CLOSURE_WIRE_SCALE above;
+# the first two rounds had used 1.0 before run clean6). Each round lost setup and
 # hold from its estimate to its routed result: run closure2 23.7 ps of
 # setup and 14.5 ps of hold at FF on the split clock nets, run closure3
 # 21.8 ps of setup on long repaired nets and 11.2 ps of hold on the moved
@@ -75,9 +81,9 @@ CLOSURE_ROUND_PORTS = CLOSURE_VARIANT=closure_ports \
                       CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5
 CLOSURE_ROUND_WIRES = CLOSURE_VARIANT=closure_wires \
                       CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_ports/6_1_fill.odb \
-                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25
+                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10
 CLOSURE_ROUND_FINAL = CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_wires/6_1_fill.odb \
-                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 CLOSURE_WIRE_SCALE=1.25 \
+                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10 \
                       CLOSURE_CAPTURE_DELAYS=1
 
 closure:
