@@ -146,10 +146,16 @@ database routed at -51.0 ps of setup (TNS -911.6 ps; -69.4 ps and
 clock gates' enables (`runs/clean4.rst`, section 6). The tree's branch
 balance had put a pad buffer of 32.9 ps ahead of the synchronizer's group,
 which launches the resets that the gates capture at the top of their
-branches; commit e8f899f leaves the reset synchronizers unpadded. Run
-clean6, `make signoff` from a clean clone of commit e8f899f, started at
-21:14 UTC (a first start at commit 20cda23 was stopped in its global
-route for that commit).
+branches; commit e8f899f leaves the reset synchronizers unpadded. The
+trial's routed data nets came out 1.20 times their placement estimates'
+wire capacitance at the median (1.31 at the 75th percentile), and commit
+8eda611 scales the estimates by 1.25 in every base round, as the last two
+rounds already did. Run clean6, `make signoff` from a clean clone of
+commit e8f899f, started at 21:14 UTC (a first start at commit 20cda23 was
+stopped in its global route for that commit); the same call is restarted
+in its clone at the current main once the flow has reached its IR feed
+points, so that its closure rounds run with commit 8eda611, and the step
+stamps keep the flow's stages, whose files did not change.
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
