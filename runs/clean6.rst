@@ -57,3 +57,52 @@ paths are the slot table's, from ``search_flow`` to the records'
 clean4's were the end unit's ``pred_wait`` to ``end_pointer``. The global
 route of runs clean4 and clean5 already differed at equal inputs, so how
 much of the change comes from the three pad buffers fewer is not known.
+
+3. The first base round
+=======================
+
+Clock edits: 32 splits and two clock drivers sized up
+(``u_slot_table.g_record[16]``'s gate from ICGx5 to ICGx8DC, and group 0's
+context 1 start gate from ICGx2 to ICGx3). With the splits in place the
+port registers on ``clk`` came to at most 51.1 ps from the mean (limit
+53.3 ps); seven moves of the key input buffer's registers left 70.4 ps
+and were undone, and with the routed wires given back the session read
+51.1 ps again. Repair: 1,288 cells inserted, resized or moved (1.50%),
+with the estimate at +0.1 ps of setup and +5.0 ps of hold at FF. Routing:
+26.6 min at 30.9 GB, no violation, so no retry. The routed result:
+
+.. code-block:: text
+
+   closure: after  setup WNS  -185.7 ps, TNS  -25977.1 ps, 436 endpoints at SS
+   closure: after  hold WNS   -53.2 ps at SS,  -104.9 ps at FF, 367 endpoints
+   closure: after  75 slew misses, 107 data nets over 90 ps at SS
+
+Timing and layout sessions on the routed result found two causes:
+
+- The clock nets that the round routed again run on M2 and M3. The
+  ``clknet_3_1_0_clk`` net carries 17.0 um of M2 and 30.2 um of M3 after
+  the round, against 1.5 and 4.2 um (its pin stacks) in the flow's
+  database, and ``clknet_leaf_55_clk`` 18.4 and 35.2 um against none and
+  0.8 um. Their guides from the round's incremental global route hold 63
+  M2 and 55 M3 boxes against the flow's 17 and 14. Split 31's input,
+  on ``clknet_3_1_0_clk``, came to 276.4 ps of slew at SS, and the worst
+  hold path at FF runs through it (121.2 ps in that one buffer) and a
+  nested split below it to a record's clock gate. The flow's global route
+  reports the clock nets it found (``GRT-0019 Found 2164 clock nets``) and
+  keeps them on M4 and above; the incremental route prints no such line,
+  so it appears not to give the nets that it routes again the clock
+  layers. That is not yet confirmed, and no fix has been tried.
+- The data nets that the round buffered route longer than estimated in a
+  tail: over the 1,830 data nets of 2 fF or more routed again, routed wire
+  capacitance was 1.20 times the unscaled estimate at the median (as in
+  the trial of ``clean4.rst``, section 6), 1.49 at the 90th percentile,
+  3.15 at the 99th, and 67 nets came out over twice their estimate (9 in
+  the trial). The worst setup path, ``u_slot_table.search_flow[0]`` to
+  ``g_record[48].slot_pred[5]``, runs through ``net65392``: 13.6 fF at the
+  session's scaled estimate, 27.4 fF routed over 46.2 um of M2 and 69.1 um
+  of M3, and 138.4 ps in the buffer it drives.
+
+The second round started at 23:42 on this result. Its repair reached
+-27.3 ps of setup (TNS -175.9 ps, 17 endpoints) and +5.0 ps of hold at FF
+at its estimate with 1,284 changed cells; it was routing when this was
+written.
