@@ -153,9 +153,22 @@ wire capacitance at the median (1.31 at the 75th percentile), and commit
 rounds already did. Run clean6, `make signoff` from a clean clone of
 commit e8f899f, started at 21:14 UTC (a first start at commit 20cda23 was
 stopped in its global route for that commit); the same call is restarted
-in its clone at the current main once the flow has reached its IR feed
-points, so that its closure rounds run with commit 8eda611, and the step
-stamps keep the flow's stages, whose files did not change.
+in its clone at commit 22a8d50 once the flow had reached its IR feed
+points (22:59), so that its closure rounds run with commit 8eda611; the
+step stamps kept the flow's stages, whose files had not changed
+(`runs/clean6.rst`). Its flow reached GDS in 1 h 46 min, at -55.4 ps of
+routed setup in the flow's own report (slot table paths). Its first round
+routed with no violation, but at -185.7 ps of setup (TNS -25,977 ps) and
+-104.9 ps of hold at FF against its estimate of +0.1 and +5.0 ps. Two
+causes were found on its result and are not yet fixed: the clock nets
+that the round routed again run on M2 and M3 (17.0 and 30.2 um on
+`clknet_3_1_0_clk` against 1.5 and 4.2 um in the flow), since the round's
+incremental global route appears not to give them the clock layers, and
+one split's input came to 276.4 ps of slew; and a tail of the buffered
+data nets routes far longer than estimated (67 of 1,830 nets over twice
+their estimate, the worst path 138.4 ps in one buffer behind a net routed
+over 46 um of M2 and 69 um of M3). Its second round was routing at this
+commit.
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
@@ -305,8 +318,14 @@ checks), well over the aim of well under eight hours.
   clean checkout. Runs clean3 (commit e2d6ced) and clean4 (commit
   7dcaa89) ended without a verdict for either (above); run clean5 (commit
   a2a415c) stopped in its first round (above); run clean6 (commit
-  e8f899f, clone and stamps in `/var/cache/ucm_clean/clean6`, outside the
-  repository) was under way at this commit. Run clean1's ECO hold miss did not come back in run
+  e8f899f, closure rounds at 22a8d50; clone and stamps in
+  `/var/cache/ucm_clean/clean6`, outside the repository) was in its
+  second base round at this commit, after a first round that routed at
+  -185.7 ps (above). The next step is to give the clock nets that a round
+  routes again the clock layers, and to find why some buffered data nets
+  route at two to three times their estimates, on run clean6's first-round
+  database, before the rounds run again; the step stamps keep run
+  clean6's flow stages for that. Run clean1's ECO hold miss did not come back in run
   clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
   10 ps.
 - Open: `make signoff` against the aim of well under eight hours. Run
