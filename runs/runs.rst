@@ -177,6 +177,14 @@ clean5   routed,    none   -40.8    -679.8   -67.7  none      none not read
          flow
 clean5   round 1,   none   +0.4     0.0      +5.0   none      1    not read
          estimate
+clean6   global     none   -41.1    -1183.6  none   none      none not read
+         route
+clean6   routed,    none   -55.4    -1912.4  -29.8  none      none not read
+         flow
+clean6   round 1,   none   +0.1     0.0      +5.0   none      none not read
+         estimate
+clean6   round 1,   none   -185.7   -25977.1 -104.9 none      0    not read
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -270,3 +278,8 @@ Each decisive run has a record in this folder.
   clean5 rows; the first is the round's own extraction of the flow's
   routed database, the second the round's repair estimate, with the
   router's count of its routed result).
+- ``clean6.rst``: ``make signoff`` from a clean clone of commit e8f899f,
+  with its closure rounds at commit 22a8d50: the flow to GDS and the first
+  base round, whose rerouted clock nets ran on M2 and M3 (the clean6
+  rows; the routed flow row is the first round's own extraction of the
+  flow's database, hold at FF).
