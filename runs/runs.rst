@@ -177,7 +177,7 @@ clean5   routed,    none   -40.8    -679.8   -67.7  none      none not read
          flow
 clean5   round 1,   none   +0.4     0.0      +5.0   none      1    not read
          estimate
-clean6   global     none   -41.1    -1183.6  none   none      none not read
+clean6   global     none   -41.1    -1183.6  none   0         none not read
          route
 clean6   routed,    none   -55.4    -1912.4  -29.8  none      none not read
          flow
