@@ -91,7 +91,13 @@ Timing and layout sessions on the routed result found two causes:
   reports the clock nets it found (``GRT-0019 Found 2164 clock nets``) and
   keeps them on M4 and above; the incremental route prints no such line,
   so it appears not to give the nets that it routes again the clock
-  layers. That is not yet confirmed, and no fix has been tried.
+  layers. In the global router's source, the clock layer range is taken
+  by the nets of signal type CLOCK with no flip-flop clock pin among their
+  loads, in a routing pass of their own; whether the incremental route of
+  the dirty nets keeps that pass was not read. A fix to try: route the
+  edited clock nets in an incremental pass of their own with the signal
+  range set to the clock layers, before the repair's pass. Not confirmed,
+  and not yet tried.
 - The data nets that the round buffered route longer than estimated in a
   tail: over the 1,830 data nets of 2 fF or more routed again, routed wire
   capacitance was 1.20 times the unscaled estimate at the median (as in
