@@ -108,7 +108,28 @@ Timing and layout sessions on the routed result found two causes:
   session's scaled estimate, 27.4 fF routed over 46.2 um of M2 and 69.1 um
   of M3, and 138.4 ps in the buffer it drives.
 
-The second round started at 23:42 on this result. Its repair reached
--27.3 ps of setup (TNS -175.9 ps, 17 endpoints) and +5.0 ps of hold at FF
-at its estimate with 1,284 changed cells; it was routing when this was
-written.
+4. The second base round
+========================
+
+The second round started at 23:42 on this result. The routed clock tree
+left port registers up to 95.7 ps from the ``clk`` mean
+(``u_slot_table.drain_busy``); three moved (92.5 ps after), and four
+stayed on their leaves by the move rules (the core reset synchronizer's
+first stage at 72.4 ps, ``command_seen`` at 92.7 ps, ``beat_truncated``
+at 68.0 ps on a split net at 181.1 ps, a pipe's ``step_index[1]`` at
+64.7 ps). Its repair reached -27.3 ps of setup (TNS -175.9 ps, 17
+endpoints) and +5.0 ps of hold at FF at its estimate with 1,284 changed
+cells (1.48%). Of the 4,744 nets routed again, 2,910 had guides from
+their old wires. Routing took 19.2 min at 23.9 GB with no violation:
+
+.. code-block:: text
+
+   closure: after  setup WNS   -24.0 ps, TNS    -553.2 ps, 69 endpoints at SS
+   closure: after  hold WNS    14.7 ps at SS,   -10.6 ps at FF, 20 endpoints
+   closure: after  30 slew misses, 64 data nets over 90 ps at SS
+
+The third round started at 00:17 on this result. The port registers'
+offsets above 53.3 ps stay, since the third and fourth rounds change no
+clock net, so by the stage's own reading of the sign-off's port-skew rule
+the base revision of this run would miss it whatever those rounds do to
+setup and hold (not yet signed off).
