@@ -128,7 +128,32 @@ their old wires. Routing took 19.2 min at 23.9 GB with no violation:
    closure: after  hold WNS    14.7 ps at SS,   -10.6 ps at FF, 20 endpoints
    closure: after  30 slew misses, 64 data nets over 90 ps at SS
 
-The third round started at 00:17 on this result. The port registers'
+5. The third base round, and a trial of the clock layers
+=======================================================
+
+The third round (no clock edit, 10 ps of setup margin) changed 218 cells
+(0.25%), with its estimate at -16.6 ps of setup and +5.1 ps of hold at
+FF; its routing took 13.2 min at 21.0 GB with no violation:
+
+.. code-block:: text
+
+   closure: after  setup WNS   -11.8 ps, TNS     -71.8 ps, 16 endpoints at SS
+   closure: after  hold WNS    14.6 ps at SS,    -1.8 ps at FF, 2 endpoints
+   closure: after  30 slew misses, 25 data nets over 90 ps at SS
+
+The fourth round started at 00:41 and was running when this was written;
+the stop of this session ends it.
+
+A repair-session trial of the first round on this run's flow database
+(work tree at commit 4c31932 with an uncommitted change, four threads)
+routed the clock edits' nets in an incremental global-route pass of their
+own, with the signal layers set to M4 to M7, before the repair's pass.
+The pass ran, but the guides of ``clknet_3_1_0_clk`` still held 66 M2 and
+47 M3 boxes (63 and 55 in the round); ``clknet_leaf_55_clk``'s fell from
+48 to 5 on M2. So the layer setting between incremental passes is not the
+whole answer, and the change was not committed.
+
+The port registers'
 offsets above 53.3 ps stay, since the third and fourth rounds change no
 clock net, so by the stage's own reading of the sign-off's port-skew rule
 the base revision of this run would miss it whatever those rounds do to

@@ -170,7 +170,8 @@ their estimate, the worst path 138.4 ps in one buffer behind a net routed
 over 46 um of M2 and 69 um of M3). Its second round, on that result,
 routed at -24.0 ps of setup and -10.6 ps of hold at FF, but left port
 registers up to 92.5 ps from the `clk` mean against 53.3 ps, which the
-later rounds do not change; its third round was running at this commit.
+later rounds do not change; its third round routed at -11.8 ps of setup
+and -1.8 ps of hold at FF, and its fourth was running at this commit.
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
@@ -322,7 +323,7 @@ checks), well over the aim of well under eight hours.
   a2a415c) stopped in its first round (above); run clean6 (commit
   e8f899f, closure rounds at 22a8d50; clone and stamps in
   `/var/cache/ucm_clean/clean6`, outside the repository) was in its
-  third base round at this commit, after a first round that routed at
+  fourth base round at this commit, after a first round that routed at
   -185.7 ps and a second at -24.0 ps with port registers 92.5 ps from
   the mean (above), so it cannot give the base revision a pass. The next step is to give the clock nets that a round
   routes again the clock layers, and to find why some buffered data nets
