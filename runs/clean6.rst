@@ -141,8 +141,20 @@ FF; its routing took 13.2 min at 21.0 GB with no violation:
    closure: after  hold WNS    14.6 ps at SS,    -1.8 ps at FF, 2 endpoints
    closure: after  30 slew misses, 25 data nets over 90 ps at SS
 
-The fourth round started at 00:41 and was running when this was written;
-the stop of this session ends it.
+The fourth round started at 00:41 and failed in its repair session after
+479 s, which ended ``make signoff``. Its clock edits were 22 capture delay
+buffers; its repair changed 60 cells and read +10.1 ps of setup and
++5.0 ps of hold at FF; then the session's own check refused to write the
+database, since one net to route had no guides:
+
+.. code-block:: text
+
+   closure: capture_delay_19 drives 1 loads of u_slot_table.g_record\[40\].u_gate.u_icg_leaf_1_net from (179.6, 76.0)
+   Error: closure.tcl, 1197 closure: 1 nets to route have no guides ({u_slot_table.g_record\[40\].u_gate.u_icg_leaf_1_net})
+
+The capture delay took the one load that it delays off a record gate's
+leaf net; why the incremental global route left that net without guides
+was not looked into. No base sign-off and no ECO round ran.
 
 A repair-session trial of the first round on this run's flow database
 (work tree at commit 4c31932 with an uncommitted change, four threads)

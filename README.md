@@ -171,7 +171,10 @@ over 46 um of M2 and 69 um of M3). Its second round, on that result,
 routed at -24.0 ps of setup and -10.6 ps of hold at FF, but left port
 registers up to 92.5 ps from the `clk` mean against 53.3 ps, which the
 later rounds do not change; its third round routed at -11.8 ps of setup
-and -1.8 ps of hold at FF, and its fourth was running at this commit.
+and -1.8 ps of hold at FF, and its fourth stopped in its repair session
+(+10.1 ps at its estimate), which refused to write a database with one
+net left without guides: a record gate's leaf net that a capture delay
+buffer had taken a load from. That ended the run before any sign-off.
 
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
@@ -322,13 +325,14 @@ checks), well over the aim of well under eight hours.
   7dcaa89) ended without a verdict for either (above); run clean5 (commit
   a2a415c) stopped in its first round (above); run clean6 (commit
   e8f899f, closure rounds at 22a8d50; clone and stamps in
-  `/var/cache/ucm_clean/clean6`, outside the repository) was in its
-  fourth base round at this commit, after a first round that routed at
-  -185.7 ps and a second at -24.0 ps with port registers 92.5 ps from
-  the mean (above), so it cannot give the base revision a pass. The next step is to give the clock nets that a round
+  `/var/cache/ucm_clean/clean6`, outside the repository) stopped in its
+  fourth base round, after a first round that routed at -185.7 ps and a
+  second at -24.0 ps with port registers 92.5 ps from the mean (above);
+  it could not have given the base revision a pass. The next step is to give the clock nets that a round
   routes again the clock layers, and to find why some buffered data nets
   route at two to three times their estimates, on run clean6's first-round
-  database, before the rounds run again; the step stamps keep run
+  database, and why a capture delay left a leaf net without guides,
+  before the rounds run again; the step stamps keep run
   clean6's flow stages for that. Run clean1's ECO hold miss did not come back in run
   clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
   10 ps.
