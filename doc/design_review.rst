@@ -81,8 +81,9 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - Closed clock gates hide the synchronous reset from done contexts, which
        send pre-reset results after a reset.
      - serious
-     - Every gate's enable includes its domain's reset, and the minimum reset
-       length counts the gate (specification 5.2).
+     - Every gate's enable except the staging words' includes its domain's
+       reset, and the minimum reset length counts the gate (specification
+       5.2).
      - ``reset_core`` with results stalled; the four-state simulation.
    * - R9
      - Repair to base limits leaves 1,200 to 2,000 segments between 90 and

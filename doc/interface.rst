@@ -64,15 +64,17 @@ Accepted beats pass a two-beat input buffer, and a request takes its key slot
 when its first beat leaves that buffer. ``tready`` is low while the core is in
 reset, and falls when the buffer cannot take another beat because no key slot
 is free, the key stores are busy or the walk-setup queue is full. A beat
-accepted in the first cycle of a core reset is dropped. A request may be of any length. Bytes past the key's 128
-bytes are accepted and discarded. The key is built as the specification
-describes in section 2.1.
+accepted in the first cycle of a core reset is dropped. After a core reset the
+next beat taken starts a new request, whose flow ID is that beat's ``tuser``.
+A request may be of any length. Bytes past the key's 128 bytes are accepted
+and discarded. The key is built as the specification describes in section 2.1.
 
 3. Result stream
 ================
 
-Every request gives exactly one result beat, a single 64-bit transfer. The
-beat's fields are listed below.
+Every request gives exactly one result beat, a single 64-bit transfer. A
+request's result leaves only after its last beat has been taken. The beat's
+fields are listed below.
 
 ======= ================ ==========================================================
 Bits    Field            Meaning
@@ -132,7 +134,9 @@ Offset   Name          Access Reset     Function
 0x000    ``ID``        RO     see below bits 31:8 0x55434D, bits 7:0 ``WALK_PIPES``
 0x004    ``STATUS``    RO     0         bit 0 command pending (from the W handshake
                                         until its B response is taken), bit 1 last
-                                        command answered SLVERR
+                                        command answered SLVERR. Only ``COMMAND``
+                                        writes to targets 0 to 2 with all four
+                                        strobes are commands for these bits.
 0x008    ``COMMAND``   WO     none      starts a bank or table access, section 4.3
 0x00C    ``DRAIN``     RW     0         write: capture active requests; read: bit 0
                                         busy
@@ -142,8 +146,9 @@ Offset   Name          Access Reset     Function
 0x03C    ``STAGE7``                     ``32i+31:32i`` of a bank word
 ======== ============= ====== ========= =====================================================
 
-The staging buffer has no reset. Software must write every word that a
-command uses before issuing it.
+The staging buffer has no reset. The staging words keep their values across
+commands and AXI4-Lite resets, so software writes a word that a command uses
+once after power-up and again only to change it.
 
 4.3 Commands
 ------------
@@ -178,14 +183,15 @@ write, and reads proceed.
 
 A write to ``DRAIN`` captures every request that holds a key slot and whose
 result-table read has not completed, including requests still being received
-and walks still in setup. ``DRAIN`` reads busy until each captured request
-has completed its result-table read. A request whose first beat is still in
-the input buffer holds no slot and has read nothing yet, so it walks the trie
-as written before the ``DRAIN`` write and needs no capture. Requests that take
-a slot after the write are not captured, and a result that has already
-reached the output queue has completed its table read. Software reuses freed nodes and
-result entries only after ``DRAIN`` reads idle. A request whose result is held
-by back-pressure keeps ``DRAIN`` busy.
+and walks still in setup. ``DRAIN`` reads busy until each captured request has
+completed its result-table read. A request whose first beat is still in the
+input buffer holds no slot and has read nothing yet, so it walks the trie as
+written before the ``DRAIN`` write and needs no capture. Requests that take a
+slot after the write are not captured, and a result that has already reached
+the output queue has completed its table read. Software reuses freed nodes and
+result entries only after ``DRAIN`` reads idle. A request whose result waits
+for room in the output queue keeps ``DRAIN`` busy. A beat already in the
+output queue does not.
 
 5. Shared resources
 ===================
@@ -218,11 +224,11 @@ pending command
 
 Each reset passes a two-stage synchronizer, so a domain enters reset on the
 third or fourth rising edge of its clock after its reset input falls, and
-leaves it two edges after the input rises. Transfers in the cycles before the
-domain enters reset are made as usual. The request port is ready again in the
-first cycle after the core leaves reset, and the AXI4-Lite port by the fourth
-``lite_clk`` edge after ``lite_rst_n`` rises. Port behaviour in each case is
-listed below.
+leaves it on the third or fourth rising edge after the input rises. Transfers
+in the cycles before the domain enters reset are made as usual. The request
+port is ready again in the first cycle after the core leaves reset, and the
+AXI4-Lite port by the fourth ``lite_clk`` edge after ``lite_rst_n`` rises.
+Port behaviour in each case is listed below.
 
 =================== ================================ ==================================
 Condition           Request and result ports         AXI4-Lite port

@@ -113,7 +113,7 @@ first byte. Its fields are listed below.
 Bits    Field        Meaning
 ======= ============ ===========================================================
 31      valid        1: the first byte has a subtree; 0: the walk ends with no
-                     match
+                     match and no continuation, whatever ``off_chip`` holds
 30      off_chip     1: the subtree lies off chip; the walk ends at once with a
                      continuation to ``pointer`` at depth 2, for a one-byte key
                      too
@@ -261,7 +261,9 @@ per cycle with 6 pipes. A 32-byte hostname with no path takes 64 steps, so
 the rate gives one hostname per 14.2 cycles, within the requirement of one per
 15 cycles. The loop allows one step per context every 6 cycles, so a pipe
 with all 8 contexts ready can issue every cycle, and the spare contexts
-absorb bank contention.
+absorb bank contention. The rate assumes that node reads spread evenly over
+the eight banks. A bank serves one read a cycle, so a workload whose busiest
+bank takes a share s of the node reads gives at most 1/s steps per cycle.
 
 The rate is measured by the testbench's sustained workload, whose trie holds
 its hostnames deep enough that walks run the whole key and whose hostnames
@@ -295,8 +297,8 @@ and hold uncertainty of every crossing path in both directions, and the
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``lite_rst_n`` for ``lite_clk``. Each may be asserted at any time and passes a
 two-stage synchronizer before it resets the domain's flip-flops synchronously.
-Every clock gate's enable includes its domain's synchronized reset, so gated
-registers see the reset. The SRAMs are not reset.
+Every clock gate's enable except the staging words' includes its domain's
+synchronized reset, so gated registers see the reset. The SRAMs are not reset.
 
 The minimum reset lengths are listed below. Each covers the synchronizer, a
 closed clock gate and the longest handshake that the reset must clear.
