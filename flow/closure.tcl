@@ -1001,6 +1001,9 @@ if {[file exists $release_file]} {
   close $source
   puts "closure: $released held nets of the last attempt's violations are routed again, $missing not found"
 }
+# The old wires of edited clock nets, whose wires went with the edit, are
+# kept until the global route has run (see pin_guides)
+set old_wires [dict create]
 set guided 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -1012,7 +1015,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
   if {[dict exists $kept $name]} {
-    odb::dbWire_destroy [dict get $kept $name]
+    if {$wire eq "NULL"} {
+      dict set old_wires $name [dict get $kept $name]
+    } else {
+      odb::dbWire_destroy [dict get $kept $name]
+    }
     dict unset kept $name
   }
 }
@@ -1182,16 +1189,113 @@ dict for {name wire} $kept {
   $wire attach $net
 }
 
-# Every net left to route needs guides
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
+# A net left to route without guides after the incremental global route is
+# given guides here. In the global router's source an edited net is routed
+# again only when the global-routing cells of its pins change, and a capture
+# delay placed on the flip-flop that it delays leaves them as they were:
+# run clean6's fourth round stopped on a record gate's leaf net from which a
+# capture delay had taken one load (that this was the cause there is read
+# from the source, not seen in the run). Such a net's own old wire still
+# joins the same cells, so it gives the guides, with each pin's cell on M1
+# to M3 for access. A net with no old wire takes its pins' bounding box on
+# M1 to M3 (and up to the layer of any port), as the global router gives a
+# net whose pins share one cell.
+proc box_guides {block net boxes top} {
+  set grid [$block getGCellGrid]
+  set step_x [lindex [$grid getGridX] 1]
+  set step_y [lindex [$grid getGridY] 1]
+  set die  [$block getDieArea]
+  set tech [$block getTech]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max([$die xMin], $x0 / $step_x * $step_x)}]
+    set y0 [expr {max([$die yMin], $y0 / $step_y * $step_y)}]
+    set x1 [expr {min((($x1 + $step_x - 1) / $step_x) * $step_x, [$die xMax])}]
+    set y1 [expr {min((($y1 + $step_y - 1) / $step_y) * $step_y, [$die yMax])}]
+    if {$x1 <= $x0} {
+      set x1 [expr {min($x0 + $step_x, [$die xMax])}]
+    }
+    if {$y1 <= $y0} {
+      set y1 [expr {min($y0 + $step_y, [$die yMax])}]
+    }
+    for {set level 1} {$level <= $top} {incr level} {
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net [$tech findRoutingLayer $level] \
+        [$tech findRoutingLayer [expr {min($level + 1, $top)}]] $rect 0
+    }
   }
 }
+
+proc pin_guides {block net old_wire} {
+  set top 3
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set top [expr {max($top, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+  if {![llength $boxes]} {
+    return 0
+  }
+  if {$old_wire ne "NULL"} {
+    wire_guides $block $net $old_wire
+    box_guides $block $net $boxes $top
+  } else {
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      set x0 [expr {min($x0, $bx0)}]
+      set y0 [expr {min($y0, $by0)}]
+      set x1 [expr {max($x1, $bx1)}]
+      set y1 [expr {max($y1, $by1)}]
+    }
+    box_guides $block $net [list [list $x0 $y0 $x1 $y1]] $top
+  }
+  return 1
+}
+
+proc unguided_nets {block} {
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided $net
+    }
+  }
+  return $unguided
+}
+
+set pin_guided {}
+set wire_guided 0
+foreach net [unguided_nets $block] {
+  set old_wire "NULL"
+  if {[dict exists $old_wires [$net getName]]} {
+    set old_wire [dict get $old_wires [$net getName]]
+    incr wire_guided
+  }
+  if {[pin_guides $block $net $old_wire]} {
+    lappend pin_guided [$net getName]
+  }
+}
+dict for {name wire} $old_wires {
+  odb::dbWire_destroy $wire
+}
+if {[llength $pin_guided]} {
+  puts "closure: [llength $pin_guided] nets to route had no guides from global routing and take guides over their pins, $wire_guided of them also from their old wires ([lrange $pin_guided 0 4])"
+}
+
+# Every net left to route needs guides
+set unguided [lmap net [unguided_nets $block] {$net getName}]
 if {[llength $unguided]} {
   error "closure: [llength $unguided] nets to route have no guides ([lrange $unguided 0 4])"
 }
