@@ -557,6 +557,16 @@ proc apply_clock_edits {splits moves {buffer_cell ""} {prefix clock_split}} {
 # Incremental global routing follows every edit from here on: the clock
 # edits and the repair below
 source $::env(FASTROUTE_TCL)
+# The platform derates every layer's capacity by 25% for the flow's global
+# route of unrouted nets. Here the routed wires already take their tracks
+# as obstructions, and with the derating on top the incremental route put
+# an edited clock trunk net on M3: in a trial on run clean7's routed
+# database, clknet_3_1_0_clk, routed again after three of its loads moved,
+# took 32 M3 guide boxes against the 11 of its pin stacks; with no derating,
+# or with every routed wire detached, it kept to M4 and M5 with M3 at its
+# pin stacks, as on the flow's unrouted database (run clean6's first round
+# had routed it with 30.2 um of M3 against 4.2 um in the flow).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 global_route -start_incremental
 
 # After each kind of edit every net is estimated again and the routed ones
