@@ -185,6 +185,10 @@ clean6   round 1,   none   +0.1     0.0      +5.0   none      none not read
          estimate
 clean6   round 1,   none   -185.7   -25977.1 -104.9 none      0    not read
          routed
+clean7   global     none   -41.1    -1183.6  none   0         none not read
+         route
+clean7   routed,    none   -55.4    -1912.4  none   none      none not read
+         flow
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -283,3 +287,7 @@ Each decisive run has a record in this folder.
   base round, whose rerouted clock nets ran on M2 and M3 (the clean6
   rows; the routed flow row is the first round's own extraction of the
   flow's database, hold at FF).
+- ``clean7.rst``: the flow to GDS again from a clean clone of commit
+  c518e93 (the clean7 rows, from the flow's own reports), and trials of
+  the incremental global route's clock layers and of guides for a net
+  left without any.

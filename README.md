@@ -176,6 +176,25 @@ and -1.8 ps of hold at FF, and its fourth stopped in its repair session
 net left without guides: a record gate's leaf net that a capture delay
 buffer had taken a load from. That ended the run before any sign-off.
 
+Run clean7 (`runs/clean7.rst`) ran the flow again from a clean clone of
+commit c518e93, since run clean6's build folders were gone: 1 h 19 min to
+GDS alone on the machine, with the same placement (sha1 9e53798) and the
+same flow reports as run clean6 (-41.07 ps at global route, -55.38 ps
+routed). Trials of the incremental global route on its databases found
+the likely cause of the clock nets on M2 and M3: on the routed database
+the routed wires count as obstructions on top of the platform's 25%
+capacity derating, and an edited trunk net routed again took 21 boxes of
+M3 beyond its pin stacks, where with the derating at 0, or with no routed
+wire, it kept to M4 and M5. Commit 0b420b3 runs the closure stage's
+incremental route without the derating. Commit 4c10d1f gives a net that
+the incremental route leaves without guides (the global router routes an
+edited net again only if its pins' cells changed, which a capture delay
+on its flip-flop does not do) guides from its old wire and its pins'
+cells, instead of stopping the round as in run clean6. Neither has run in
+a routed round; the closure rounds' figures above are still run clean6's,
+and the port-register offsets after the first round's splits and the
+detoured data-net tail stay open.
+
 The released databases below are signed off. The base revision (run closure7's final
 database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
 and `signoff run --release` on it gave SIGNOFF PASS (29 checks, its
@@ -328,12 +347,15 @@ checks), well over the aim of well under eight hours.
   `/var/cache/ucm_clean/clean6`, outside the repository) stopped in its
   fourth base round, after a first round that routed at -185.7 ps and a
   second at -24.0 ps with port registers 92.5 ps from the mean (above);
-  it could not have given the base revision a pass. The next step is to give the clock nets that a round
-  routes again the clock layers, and to find why some buffered data nets
-  route at two to three times their estimates, on run clean6's first-round
-  database, and why a capture delay left a leaf net without guides,
-  before the rounds run again; the step stamps keep run
-  clean6's flow stages for that. Run clean1's ECO hold miss did not come back in run
+  it could not have given the base revision a pass. Run clean6's build
+  folders are gone; run clean7 (commit c518e93, clone and stamps in
+  `/var/cache/ucm_clean/clean7`, outside the repository) rebuilt the flow
+  to GDS with equal figures, and its stamps keep the flow's stages for
+  the rounds. The next step is the first round with commits 0b420b3 (no
+  layer derating in the incremental route) and 4c10d1f (guides for a net
+  left without any) on run clean7's flow database, to see whether the
+  clock nets keep the clock layers and whether the detoured data-net
+  tail goes with them, then the port-register offsets after the splits. Run clean1's ECO hold miss did not come back in run
   clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
   10 ps.
 - Open: `make signoff` against the aim of well under eight hours. Run
