@@ -92,3 +92,30 @@ calling the stage's procedure on them:
 
 That the detailed router routes such a net from these guides has not been
 tried.
+
+4. The first round's global route with commit 0b420b3
+=====================================================
+
+The first base round ran in this run's clone at commit 0b420b3 (eight
+threads, 16:00 UTC), with a line added outside the repository that
+printed the edited clock nets' guide boxes after the incremental global
+route and then ended the session; the round's routing therefore did not
+run, and the stage stopped on the missing database as expected. Its clock
+edits and repair equal run clean6's first round: 32 splits, two clock
+drivers sized up, seven port register moves undone (70.4 ps against
+51.1 ps), 1,288 changed cells (1.50%), and the estimate at +0.1 ps of
+setup and +5.0 ps of hold at FF. The repair session took 617 s at 5.2 GB.
+Guide boxes per layer:
+
+============================ ===== ===== ===== ===== ===== ===== =====
+Nets                         M1    M2    M3    M4    M5    M6    M7
+============================ ===== ===== ===== ===== ===== ===== =====
+``clknet_3_1_0_clk``         8     8     8     25    23    8     1
+``clknet_leaf_55_clk``       5     5     5     9     7     1     0
+all 57 edited clock nets     243   264   264   536   446   128   6
+============================ ===== ===== ===== ===== ===== ===== =====
+
+In run clean6's round the first net had 63 M2 and 55 M3 boxes and the
+second 48 on M2. Here both hold M2 and M3 at their pin stacks only, and
+over all edited clock nets M2 and M3 hold 21 boxes each beyond the M1
+count. Whether the routed round keeps its estimate has not been seen.

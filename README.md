@@ -186,7 +186,11 @@ the routed wires count as obstructions on top of the platform's 25%
 capacity derating, and an edited trunk net routed again took 21 boxes of
 M3 beyond its pin stacks, where with the derating at 0, or with no routed
 wire, it kept to M4 and M5. Commit 0b420b3 runs the closure stage's
-incremental route without the derating. Commit 4c10d1f gives a net that
+incremental route without the derating; with it, the first round's
+global route (run clean7, stopped before routing) kept every edited clock
+net's M2 and M3 guides at its pin stacks, give or take 21 boxes over 57
+nets, where run clean6's had 63 M2 and 55 M3 boxes on that trunk net
+alone. Commit 4c10d1f gives a net that
 the incremental route leaves without guides (the global router routes an
 edited net again only if its pins' cells changed, which a capture delay
 on its flip-flop does not do) guides from its old wire and its pins'
