@@ -250,3 +250,12 @@ Wall time of .ci/run                            13:14
 
 The placement database equals runs clean4's, clean5's and clean6's, bit
 for bit (sha1 9e53798).
+
+10. Trial of ed055bc
+====================
+
+``.ci/run`` on a fresh clone of commit ed055bc, with ``env -i``, ``PATH``
+only, an empty ``HOME`` and nice 10, passed in 10 min 56 s (16:03:36 to
+16:14:32 UTC on 28 December). Beside it ran a repair session of run
+clean7's first base round on eight threads (``runs/clean7.rst``, section
+4) and, from 16:12, the same round again. The step times were not read.
