@@ -119,3 +119,22 @@ In run clean6's round the first net had 63 M2 and 55 M3 boxes and the
 second 48 on M2. Here both hold M2 and M3 at their pin stacks only, and
 over all edited clock nets M2 and M3 hold 21 boxes each beyond the M1
 count. Whether the routed round keeps its estimate has not been seen.
+
+5. The first round routed with commit 0b420b3
+=============================================
+
+The same round ran again in the clone at commit 0b420b3 with its routing
+(``make closure-round-tree``, started 16:12 UTC, exit 0). Its clock edits
+and repair were those of section 4. Routing took 1,023 s at 29.3 GB, and
+the result session 144 s. The stage's own figures of its routed result:
+
+.. code-block:: text
+
+   closure: after  setup WNS    -6.2 ps, TNS     -14.2 ps, 6 endpoints at SS
+   closure: after  hold WNS    14.5 ps at SS,    -0.2 ps at FF, 1 endpoints
+   closure: after  6 slew misses, 56 data nets over 90 ps at SS
+
+Run clean6's same round, with the same edits and repair, routed at
+-185.7 ps of setup (TNS -25,977 ps), -104.9 ps of hold at FF and 75 slew
+misses. The wire of the data nets, the port-register offsets on the
+routed tree and the later rounds have not been read or run.

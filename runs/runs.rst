@@ -189,6 +189,8 @@ clean7   global     none   -41.1    -1183.6  none   0         none not read
          route
 clean7   routed,    none   -55.4    -1912.4  none   none      none not read
          flow
+clean7   round 1,   none   -6.2     -14.2    -0.2   none      none not read
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records

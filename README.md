@@ -190,13 +190,15 @@ incremental route without the derating; with it, the first round's
 global route (run clean7, stopped before routing) kept every edited clock
 net's M2 and M3 guides at its pin stacks, give or take 21 boxes over 57
 nets, where run clean6's had 63 M2 and 55 M3 boxes on that trunk net
-alone. Commit 4c10d1f gives a net that
+alone. Routed, that round came to -6.2 ps of setup (TNS -14.2 ps) and
+-0.2 ps of hold at FF with 6 slew misses, against run clean6's -185.7 ps,
+-104.9 ps and 75 from the same edits and repair. Commit 4c10d1f gives a net that
 the incremental route leaves without guides (the global router routes an
 edited net again only if its pins' cells changed, which a capture delay
 on its flip-flop does not do) guides from its old wire and its pins'
-cells, instead of stopping the round as in run clean6. Neither has run in
-a routed round; the closure rounds' figures above are still run clean6's,
-and the port-register offsets after the first round's splits and the
+cells, instead of stopping the round as in run clean6. Commit 4c10d1f has not
+run in a routed round, the later rounds have not run with either, and the
+port-register offsets after the first round's splits and the
 detoured data-net tail stay open.
 
 The released databases below are signed off. The base revision (run closure7's final
