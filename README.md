@@ -357,11 +357,11 @@ checks), well over the aim of well under eight hours.
   folders are gone; run clean7 (commit c518e93, clone and stamps in
   `/var/cache/ucm_clean/clean7`, outside the repository) rebuilt the flow
   to GDS with equal figures, and its stamps keep the flow's stages for
-  the rounds. The next step is the first round with commits 0b420b3 (no
-  layer derating in the incremental route) and 4c10d1f (guides for a net
-  left without any) on run clean7's flow database, to see whether the
-  clock nets keep the clock layers and whether the detoured data-net
-  tail goes with them, then the port-register offsets after the splits. Run clean1's ECO hold miss did not come back in run
+  the rounds. With commit 0b420b3 (no layer derating in the incremental
+  route) its first round routed at -6.2 ps of setup and -0.2 ps of hold
+  at FF (above). The next step is `make signoff` in that clone, for the
+  later rounds, the port-register offsets after the splits, and both
+  sign-offs. Run clean1's ECO hold miss did not come back in run
   clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
   10 ps.
 - Open: `make signoff` against the aim of well under eight hours. Run
