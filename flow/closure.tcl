@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/closure_common.tcl
+source [file dirname [info script]]/clock_splits.tcl
 
 set start_time  [clock seconds]
 set base_odb    $::env(CLOSURE_BASE)
@@ -139,7 +140,10 @@ report_checks -path_delay min -scenes fast -fields {slew cap} -digits 1 > $repor
 # Three kinds of edit, each found from the extracted timing:
 # - a clock net whose far loads see more than the split slew at SS gets a
 #   buffer for each group of such loads, halfway between the driver and the
-#   group, so that each of the two wires is about half as long;
+#   group, so that each of the two wires is about half as long (a load
+#   within the split distance of its driver is slow only through the net's
+#   other loads and stays on the net; a halfway point over a macro moves
+#   towards the group to the macro's edge);
 # - a clock net slow at its driver with every slow load near it gets its
 #   driver sized one step up;
 # - a port register clocked more than 80% of the port-skew limit after the
@@ -193,9 +197,26 @@ proc group_loads {loads reach} {
   return $groups
 }
 
+# Macro boxes widened by the split halo, in dbu
+set clock_split_halo 1.5
+proc macro_boxes {} {
+  set block [ord::get_db_block]
+  set halo [expr {int($::clock_split_halo * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
 proc clock_splits {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set boxes [macro_boxes]
   set splits {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -219,6 +240,7 @@ proc clock_splits {} {
       continue
     }
     lassign [inst_centre $driver] dx dy
+    set slow [split_far_loads $slow $dx $dy [expr {$::clock_split_distance * $dbu}]]
     foreach group [group_loads $slow [expr {$::clock_split_reach * $dbu}]] {
       set cx 0.0
       set cy 0.0
@@ -233,8 +255,9 @@ proc clock_splits {} {
       if {hypot($cx - $dx, $cy - $dy) < $::clock_split_distance * $dbu} {
         continue
       }
+      lassign [split_point $dx $dy $cx $cy $boxes [expr {0.25 * $dbu}]] sx sy
       lappend splits [list [$net getName] [lmap load $group {lindex $load 0}] \
-                        [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]]
+                        [expr {$sx / $dbu}] [expr {$sy / $dbu}]]
     }
   }
   return $splits

@@ -7,7 +7,7 @@
 # ==============================================================================
 
 .PHONY: ci ci-function ci-flow ci-placed ci-scan-checks ci-floorplan-checks model-check function \
-        timing-place check-vt check-vt-fails
+        timing-place check-vt check-vt-fails clock-splits-test
 
 model-check:
 	$(PYTHON) -m unittest discover -s tests
@@ -33,7 +33,7 @@ ci:
 
 ci-function:
 	$(MAKE) -j 1 model-check four-state four-state-fails unmatched-fails signoff-steps-test closure-met-test \
-	  spef-estimates-test function
+	  spef-estimates-test clock-splits-test function
 
 # The resumable runner of make signoff on a throwaway repository
 signoff-steps-test:
@@ -42,6 +42,11 @@ signoff-steps-test:
 # The closure sessions' merge of placement estimates into an extracted SPEF
 spef-estimates-test:
 	tests/spef_estimates_test.sh
+
+# Where the base revision's clock splits take their loads and put their
+# buffers
+clock-splits-test:
+	tests/clock_splits_test.sh
 
 ci-flow:
 	$(MAKE) -j 1 synth floorplan place

@@ -101,7 +101,7 @@ ECO_SIGNOFF_CORES ?= 11
 # do not read, for the steps' stamps
 SIGNOFF_DOCS      = README.md doc runs .ci .gitignore
 SIGNOFF_LATE      = mk scripts signoff tests tb model flow/closure.tcl flow/closure_common.tcl \
-                    flow/closure_finish.tcl flow/closure_route.tcl flow/spef_estimates.tcl \
+                    flow/closure_finish.tcl flow/closure_route.tcl flow/spef_estimates.tcl flow/clock_splits.tcl \
                     flow/ucm_slice_eco.sdc
 
 signoff:
