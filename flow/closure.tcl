@@ -598,10 +598,11 @@ global_route -start_incremental
 # estimates into the SPEF that is read back (extract_corners). Before that
 # was so, they were timed with no wire (run clean4's first round). The
 # port registers are judged with the splits in place, since a split moves
-# the arrivals below it. The base revision's first round makes both kinds of
-# edit; its second round, on the first round's routed result, moves port
-# registers only, judged on the routed clock nets (run closure2 had judged
-# them on placement estimates of the split nets and left one at 65.9 ps).
+# the arrivals below it. The base revision's first two rounds make both
+# kinds of edit; the second, on the first round's routed result, splits only
+# a clock net that routed over the split slew and judges port registers on
+# the routed clock nets (run closure2 had judged them on placement
+# estimates of the split nets and left one at 65.9 ps).
 set splits {}
 set moves  {}
 set resizes {}

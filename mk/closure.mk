@@ -58,10 +58,14 @@ CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 # The base revision closes in four rounds. The first splits the slow clock
 # nets, moves late port registers and repairs, with the new clock nets
 # estimated from placement (variant closure_tree). The second repairs the
-# first's routed result with every clock net extracted, moves a port
-# register that the routed tree left late, and keeps 5 ps of setup margin
-# (closure_ports). The third and fourth change no clock net and keep 10 ps
-# of setup margin (closure_wires, then closure). Every round times the nets
+# first's routed result with every clock net extracted, splits again a
+# clock net that routed over the split slew, moves a port register that the
+# routed tree left late, and keeps 5 ps of setup margin (closure_ports).
+# Its splits are the last chance for the ECO revision, which keeps the tree
+# and whose sign-off reads 90 ps on every pin: run clean8's first round
+# routed one split buffer's input at 94.1 ps at SS, on a walk gate's net
+# that its estimate had put under 85 ps. The third and fourth change no
+# clock net and keep 10 ps of setup margin (closure_wires, then closure). Every round times the nets
 # it changes with wire estimates scaled by 1.25 (CLOSURE_WIRE_SCALE above;
 # the first two rounds had used 1.0 before run clean6). Each round lost setup and
 # hold from its estimate to its routed result: run closure2 23.7 ps of
@@ -78,7 +82,7 @@ CLOSURE_REPORTS     := $(WORK_HOME)/reports/asap7/ucm_slice/$(CLOSURE_VARIANT)
 # (run flags1) have since removed those paths.
 CLOSURE_ROUND_PORTS = CLOSURE_VARIANT=closure_ports \
                       CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_tree/6_1_fill.odb \
-                      CLOSURE_CLOCK_SPLITS=0 CLOSURE_SETUP_MARGIN=5
+                      CLOSURE_CLOCK_SPLITS=1 CLOSURE_SETUP_MARGIN=5
 CLOSURE_ROUND_WIRES = CLOSURE_VARIANT=closure_wires \
                       CLOSURE_BASE=$(WORK_HOME)/results/asap7/ucm_slice/closure_ports/6_1_fill.odb \
                       CLOSURE_CLOCK_SPLITS=0 CLOSURE_PORT_MOVES=0 CLOSURE_SETUP_MARGIN=10
