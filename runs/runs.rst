@@ -191,6 +191,12 @@ clean7   routed,    none   -55.4    -1912.4  none   none      none not read
          flow
 clean7   round 1,   none   -6.2     -14.2    -0.2   none      none not read
          routed
+clean8   routed,    none   -55.4    -1912.4  none   none      none not read
+         flow
+clean8   round 1,   none   -10.3    -13.0    -5.2   none      0    not read
+         routed
+clean8   round 2,   none   +3.2     0.0      +3.1   none      0    not read
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records
@@ -293,3 +299,9 @@ Each decisive run has a record in this folder.
   c518e93 (the clean7 rows, from the flow's own reports), and trials of
   the incremental global route's clock layers and of guides for a net
   left without any.
+- ``clean8.rst``: ``make signoff`` from a clean clone of commit e2859e3,
+  with its closure rounds at commits 292a8a0 and 073c88b: the record
+  gate's clock net routed round walk bank 5, the split rules that mend it,
+  and the base rounds (the clean8 rows: the flow's own final report, and
+  the rounds' own extraction of their routed results, hold at FF, with
+  the router's violation count).

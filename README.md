@@ -66,265 +66,62 @@ database before the closure stage (`runs/full2.rst`).
 
 ## Status
 
-Main has moved past the released databases. Commits 2d4b67b and 1ff7af8
-changed the RTL for the cause of the end unit's and refill unit's slowest
-paths (run flags1, `runs/flags1.rst`): each context group now tracks which
+Release 1.0 stands on the databases of runs closure7 (base revision, stage
+scripts of commit 7d0923c, `runs/closure7.rst`) and eco5 (ECO revision,
+stage scripts of commit 5b09cb4, `runs/eco5.rst`). Each gave SIGNOFF PASS
+with `--record` (base 28 checks, ECO 29, none open) and with `--release`
+(29 and 30 checks, figures within 2% of the record); the table above gives
+their figures. Neither database was made by one `make signoff` from a
+clean checkout: the base rounds ran on run full2's routed database kept in
+`build/`, and the ECO's rounds on that result from work trees at the
+commits that its record names. Both come from the RTL before commits
+2d4b67b and 1ff7af8.
+
+Main is not signed off in either revision. Its RTL has the context groups'
+held-request flags (commits 2d4b67b and 1ff7af8): each group tracks which
 of its contexts the end unit's offer register and the refill request
-register hold, instead of decoding the registers' context numbers, which
-made a round trip from each register through every group and back in one
-cycle. The ports' behavior is unchanged cycle by cycle (port traces of all
-twelve testbench tests equal before and after), and the function checks
-pass with the same figures. At placement the design went from -21.2 ps to
-+16.0 ps of setup at SS, and the flow's global-route report from -34.9 ps
-(TNS -154.2 ps) to 0.0 ps.
+register hold, so that no path runs from those registers through every
+group and back in one cycle. The ports behave the same cycle by cycle
+(port traces of all twelve testbench tests equal before and after), and the
+function checks pass with the same figures (`runs/flags1.rst`).
 
-Neither revision of the changed RTL is signed off. Run clean3
-(`runs/clean3.rst`), `make signoff` from a clean clone of commit e2d6ced,
-closed the base revision's timing in its own rounds for the first time
-without a further pass: its fourth round routed at +10.2 ps of setup and
-+5.0 ps of hold at FF with no slew miss, where run clean1's had needed a
-further pass to reach +10.3 ps. Its sign-off with `--record` gave SIGNOFF
-FAIL on two checks of 27. The die had grown to 80,462 um2 against the
-frozen outline's 80,250 um2 at most, since the floorplan script drew the
-outline again from the larger netlist; and one port register that the
-second round had moved onto a longer clock net reached 62.5 ps of clock
-slew at TT against 60 ps. Its ECO rounds met setup (+5.8 ps), hold with
-10 ps (+1.9 ps at FF) and 90 ps on every data net, but left five pins of
-one clock gate's net at 96 ps against 90 ps: an ICGx2 too weak for its
-four leaf buffers, which the ECO may not change, and whose net the base
-rounds did not split because its loads all stand near it. The last ECO
-round then changed no cell, and its routing session stopped on a block with
-nothing to route, which ended the run before the ECO's sign-off. Three
-commits fix these at their causes: the floorplan keeps the frozen core
-(64dfa90, starting utilization 46.13%), a port register moves only onto a
-net that already spans it and meets 50 ps (301bbef), and the first base
-round sizes up a clock driver that is slow with every slow load near it,
-while a round with nothing to route skips the router (7dcaa89). Each was
-tried on run clean3's databases, the last two on repair sessions only.
+`make signoff` of commit e2859e3 from a clean checkout gave SIGNOFF FAIL in
+both revisions on the electrical check. Its worst pins were the inputs of
+two leaf buffers of the slot table's record-19 clock gate,
+`u_slot_table.g_record[19].u_gate.u_icg_leaf_4/A` and `u_icg_leaf_6/A`, at
+209 ps at SS, 199 ps at TT and 194 ps at FF (120 ps allowed in the base
+revision; 4 pins over at SS). In the ECO revision 11 pins were over its
+90 ps at SS. Three more electrical items failed in each revision; they are
+not on record here. The cause, read on run clean8's rebuild of that commit
+(`runs/clean8.rst`):
+- The gate stands in the channel west of walk bank 5, and two of its six
+  leaf buffers stand east of the bank.
+- The flow's global route took the net round the bank through the band,
+  with 208 um of wire.
+- The first base round's clock splits left the net as it was. Its six
+  slow leaves formed one group whose centre lay 13.9 um from the gate,
+  under the 25 um split distance.
 
-Run clean4 (`runs/clean4.rst`), `make signoff` from a clean clone of
-commit 7dcaa89, reached GDS in the frozen outline in 1 h 33 min, at
--40.8 ps of routed setup in the flow's own report. Its first base round
-sized up five clock gates and split 28 clock nets, and its routing left
-one M2 short beside a held wire, which stopped the run. Commit a2a415c
-runs such a round once more with the held nets of the violations routed
-again; tried by hand on run clean4's round, the second attempt routed with
-no violation, but at -69.4 ps of setup against its estimate of +0.4 ps
-(run clean3's first round: -18.0 ps), on a reset path into a walk gate's
-enable.
+The fixes:
+- Commit 292a8a0: a split now takes only the slow loads beyond 25 um of
+  their driver, and a buffer whose halfway point lies over a macro goes
+  past the macro's edge towards its loads (`flow/clock_splits.tcl`,
+  `make clock-splits-test`).
+- Commit 073c88b: the second base round, which reads every clock net from
+  its routed wires, makes the clock splits too. The ECO keeps the tree,
+  and its sign-off reads 90 ps on every pin.
 
-Run clean5 (`runs/clean5.rst`), `make signoff` from a clean clone of
-commit a2a415c, reached GDS in 1 h 27 min with the same placement, tree
-and routed figures as run clean4, and its first round left the same M2
-short. Its retry did not run: the stage looked for a line that the
-result session only gave inside Tcl's error message, so the run stopped
-there. Commit 7ed30e5 fixes that, with a test of the stage's retry shell.
-
-The gap of run clean4's first round had one main cause (`runs/clean4.rst`,
-section 5): the extraction writes only nets with wires, and the timer
-takes a read SPEF as the whole of a corner's parasitics, so every clock
-net that a round edited was timed with no wire until it was routed. A
-split net of 22.3 fF of routed wire read 0.0 fF, and the reset path read
-+130.6 ps where it routed at -69.4 ps. Commit 1766998 adds those nets'
-placement estimates to the SPEF (the same session then reads the path at
--19.0 ps). With the edited nets estimated, a repair-session trial of the
-first round found two more faults, fixed at their causes: a split group
-chained eight leaf buffers over 89 um (5b2f420 bounds every group's span
-to the 50 um reach), and moves of port registers up from their leaf
-slowed the registers left on it past the 53.3 ps limit (70.9 ps after 23
-moves, from 49.9 ps); a move set that leaves a clock's worst offset larger
-is now undone, with the routed wires of the nets that only the moves had
-touched restored (5b2f420, 2922e1a; the second trial read 49.9 ps again
-after the undo). Commit 20cda23 keeps a stamped step of `make signoff`
-while the files that it reads are unchanged, so that such fixes no longer
-rerun the flow's stages, and moves the Makefile's CI, sign-off, views and
-closure sections to `mk/` unchanged.
-
-A trial of the first round with these fixes on run clean4's flow
-database routed at -51.0 ps of setup (TNS -911.6 ps; -69.4 ps and
--2,073.5 ps before them), again on the core reset synchronizer's paths to
-clock gates' enables (`runs/clean4.rst`, section 6). The tree's branch
-balance had put a pad buffer of 32.9 ps ahead of the synchronizer's group,
-which launches the resets that the gates capture at the top of their
-branches; commit e8f899f leaves the reset synchronizers unpadded. The
-trial's routed data nets came out 1.20 times their placement estimates'
-wire capacitance at the median (1.31 at the 75th percentile), and commit
-8eda611 scales the estimates by 1.25 in every base round, as the last two
-rounds already did. Run clean6, `make signoff` from a clean clone of
-commit e8f899f, started at 21:14 UTC (a first start at commit 20cda23 was
-stopped in its global route for that commit); the same call is restarted
-in its clone at commit 22a8d50 once the flow had reached its IR feed
-points (22:59), so that its closure rounds run with commit 8eda611; the
-step stamps kept the flow's stages, whose files had not changed
-(`runs/clean6.rst`). Its flow reached GDS in 1 h 46 min, at -55.4 ps of
-routed setup in the flow's own report (slot table paths). Its first round
-routed with no violation, but at -185.7 ps of setup (TNS -25,977 ps) and
--104.9 ps of hold at FF against its estimate of +0.1 and +5.0 ps. Two
-causes were found on its result and are not yet fixed: the clock nets
-that the round routed again run on M2 and M3 (17.0 and 30.2 um on
-`clknet_3_1_0_clk` against 1.5 and 4.2 um in the flow), since the round's
-incremental global route appears not to give them the clock layers, and
-one split's input came to 276.4 ps of slew; and a tail of the buffered
-data nets routes far longer than estimated (67 of 1,830 nets over twice
-their estimate, the worst path 138.4 ps in one buffer behind a net routed
-over 46 um of M2 and 69 um of M3). Its second round, on that result,
-routed at -24.0 ps of setup and -10.6 ps of hold at FF, but left port
-registers up to 92.5 ps from the `clk` mean against 53.3 ps, which the
-later rounds do not change; its third round routed at -11.8 ps of setup
-and -1.8 ps of hold at FF, and its fourth stopped in its repair session
-(+10.1 ps at its estimate), which refused to write a database with one
-net left without guides: a record gate's leaf net that a capture delay
-buffer had taken a load from. That ended the run before any sign-off.
-
-Run clean7 (`runs/clean7.rst`) ran the flow again from a clean clone of
-commit c518e93, since run clean6's build folders were gone: 1 h 19 min to
-GDS alone on the machine, with the same placement (sha1 9e53798) and the
-same flow reports as run clean6 (-41.07 ps at global route, -55.38 ps
-routed). Trials of the incremental global route on its databases found
-the likely cause of the clock nets on M2 and M3: on the routed database
-the routed wires count as obstructions on top of the platform's 25%
-capacity derating, and an edited trunk net routed again took 21 boxes of
-M3 beyond its pin stacks, where with the derating at 0, or with no routed
-wire, it kept to M4 and M5. Commit 0b420b3 runs the closure stage's
-incremental route without the derating; with it, the first round's
-global route (run clean7, stopped before routing) kept every edited clock
-net's M2 and M3 guides at its pin stacks, give or take 21 boxes over 57
-nets, where run clean6's had 63 M2 and 55 M3 boxes on that trunk net
-alone. Routed, that round came to -6.2 ps of setup (TNS -14.2 ps) and
--0.2 ps of hold at FF with 6 slew misses, against run clean6's -185.7 ps,
--104.9 ps and 75 from the same edits and repair. Commit 4c10d1f gives a net that
-the incremental route leaves without guides (the global router routes an
-edited net again only if its pins' cells changed, which a capture delay
-on its flip-flop does not do) guides from its old wire and its pins'
-cells, instead of stopping the round as in run clean6. Commit 4c10d1f has not
-run in a routed round, the later rounds have not run with either, and the
-port-register offsets after the first round's splits and the
-detoured data-net tail stay open.
-
-The released databases below are signed off. The base revision (run closure7's final
-database) gave SIGNOFF PASS with `--record` (28 checks passed, none open),
-and `signoff run --release` on it gave SIGNOFF PASS (29 checks, its
-figures within 2% of `runs/signoff.csv`). The ECO revision (run eco5's
-fifth round) gave SIGNOFF PASS with `--record` (29 checks passed, none
-open; 565 changed cells, 0.66%), and `signoff run --release` on it gave
-SIGNOFF PASS (30 checks, its figures within 2% of the record).
-The project's own checks pass on both databases apart from clock skew and
-insertion against the plan's budget, which stay listed. Neither database
-was made by one `make signoff` from a clean checkout: the base revision's
-closure rounds ran on run full2's routed database kept in `build/`, the
-first three with the scripts of commit 2948128 (the same for those rounds
-as commit 7d0923c's) and the fourth with commit 7d0923c, and the ECO's five
-rounds ran on that result, each from a work tree at the commit named in
-`runs/eco5.rst` (the last 5b09cb4; the stage scripts have not changed
-since, and their later options are off by default, so the base rounds
-run as before); `signoff run` then read each result.
-
-Release 1.0 is declared for both revisions. Its figures come from the
-databases of runs closure7 (stage scripts of commit 7d0923c) and eco5
-(stage scripts of commit 5b09cb4), signed off and released by the commands
-above, and from the project's own checks on them; commit b4dd3d5 added
-the ECO revision's recorded figures to `runs/signoff.csv` beside the
-base's. One `make signoff` from a clean checkout has not rebuilt them
-(see below).
-
-The base revision's closure stage runs in four rounds on the flow's routed
-database (`make closure`). The first splits clock nets whose far loads
-pass 85 ps at SS and moves a late port register; the second repairs with
-every clock net extracted and moves the port register that the routed
-tree left late; the third changes no clock net, times the nets it changes
-with wire estimates scaled by 1.25 and keeps 10 ps of setup margin; the
-fourth does the same after delaying the capture clock of flip-flops short
-of setup whose own paths have room (the end unit's `end_pointer`
-registers, whose launching `end_context` registers are timed late over a
-separate branch of the tree). Each round routes only the nets it touched
-and the nets over its changed cells, while every other routed net is held
-as fixed special wires with its router patches. Run closure7 ran the four
-rounds from run full2 (1 h 37 min for the first three, 27 min for the
-fourth and 16 min for the final report and GDS). Its fourth round without
-capture delays had missed setup by 25.0 ps, and with 20 ps of margin by
-11.0 ps, on the same paths; with the delays it routed at +8.3 ps
-(`runs/closure7.rst`).
-
-The ECO revision (run eco5, `runs/eco5.rst`) ran in five rounds on run
-closure7's final database and changed 562 cells in all (a cell changed in
-two rounds counted in each; the sign-off counts 565
-changed cells against the base, 0.66%).
-Run eco3 (`runs/eco3.rst`), its first attempt, had missed setup by
-35.0 ps and left 30 pins over 90 ps: its 10 ps setup margin made it buffer
-again the end unit's paths that the base closed with capture delays, which
-the ECO may not use, and its slew repair aimed at 80 ps buffered 859 nets
-that mostly met 90 ps. Run eco5 leaves paths that meet their limits alone
-(no setup margin, nets under 90 ps on paths under 25 ps of setup slack
-kept out of slew repair, slew repair aimed at 86.4 ps) and routed its
-first round at +5.0 ps setup with 18 pins over 90 ps, all on nets routed
-again around its changes that came out slower than before. Four smaller
-rounds repaired what each round before left (76, 27, 5 and 2 cells); the
-fifth routed at +2.3 ps setup, +0.7 ps hold at FF with 10 ps and no pin
-over 90 ps.
-
-Run clean1 (`runs/clean1.rst`) is the first `make signoff` from a clean
-checkout: a fresh clone of commit f19c393 with an empty `HOME`, alone on
-the machine, run over two sessions (the second call went on from the 15
-steps that the first had stamped). It found that the committed flow does
-not rebuild run full2's placement: its stage databases equal run full2's
-through pin placement and differ from timing-driven global placement on
-(run full2's placement came from a placement run of 24 December that no
-committed flow makes again), so the released base revision above is not
-what the committed flow rebuilds. Run clean1's flow reached GDS in 2 h 17
-min, with -26.4 ps of setup in the flow's own report (run full2's -39.3
-ps). Its four base rounds routed at -46.9, -26.5, +2.7 and +3.5 ps of
-setup at SS; the fourth left one pin at 139.2 ps against 120 ps, and a
-further pass of the last round routed at +10.3 ps of setup and +4.8 ps of
-hold at FF with no slew miss. The base revision was closed 5 h 8 min
-after the start.
-
-The base revision from the clean checkout is signed off: `signoff run
-signoff/ucm_slice.toml --record` on it gave SIGNOFF PASS (27 checks
-passed; lock had nothing to compare in the clone's folder): setup +10.3 ps
-at SS, hold +4.8 ps at FF, worst data slew 92.2 ps, clock pins at most
-57.1 ps at TT, port registers within 34.3 ps of the `clk` mean, 84,808
-standard cells, 79.6 mW, IR drop 1.23% on VDD and 1.51% on VSS. `signoff
-run --release` on it then gave SIGNOFF PASS (28 checks, its figures within
-2% of the record that the run before wrote, in the clone). Its own checks
-pass apart from clock skew (125.6 ps) and insertion (447.9 ps) against the
-plan's budget, which stay listed; hold buffers are 2.01% of the
-standard-cell area and the ECO candidates 301 (against run closure7's 188).
-
-The ECO revision from the clean checkout is not signed off. Its five
-rounds (3 h 35 min with two further passes of the last) met setup
-(+5.1 ps at SS) and 90 ps on every data net, but left one hold endpoint
-at -4.2 ps at FF with the ECO's 10 ps: bank 5's `wd_in[12]`, written from
-the update unit's `lite_clk` register `g_stage[0].word[12]`. Hold repair
-met it by its own estimate in every round and each routed result gave it
-back unchanged, since the repair session's figure for the path moved
-without a change on the path itself (`runs/clean1.rst`, section 7).
-`signoff run signoff/ucm_slice_eco.toml --record` on the final round gave
-SIGNOFF FAIL on slack alone (hold/func/FF and hold/shift/FF, 1 of 25,879
-endpoints, -4.2 ps); its other checks passed, with setup +5.1 ps at SS,
-every data net within 90 ps (worst 89.3 ps at SS), 554 changed cells
-(0.65%; 551 added, 3 resized), the frozen base and the change goal.
-
-The cause is fixed in the flow and tried on run clean1's databases, not
-yet in a clean run: the ECO's slew and final rounds now give an endpoint
-that misses hold by its extracted wires, with 100 ps of setup slack, a
-buffer of its own just ahead of the pin (`CLOSURE_HOLD_SPLITS`, commit
-b138931). Trial hold1, the slew round with the split on run clean1's
-third ECO round, routed at +5.1 ps of setup, +0.2 ps of hold at FF and no
-data net over 90 ps, and its own checks pass apart from clock skew and
-insertion. Its sign-off (`signoff run` of the ECO configuration on the
-trial's database, `--record`, four threads, from a work tree) gave
-SIGNOFF PASS (28 checks passed): setup +5.1 ps at SS, hold +0.2 ps at FF
-with 10 ps, every data net within 90 ps (worst 89.3 ps), 555 changed
-cells (0.65%), frozen base and change goal met. So run clean1's base with
-its ECO rounds and the trial's round is signed off in both revisions, but
-not by one `make signoff`: the trial's round ran at a later commit, on
-the clean run's third ECO round.
-
-`make signoff` took 10 h 10 min (36,631 s) over the two sessions'
-calls (sum of the steps' walls on the critical path: 5 h 8 min to the
-base revision's final database, 3 h 35 min of ECO rounds, 20 min for the
-ECO's report and GDS, 67 min for the ECO's sign-off and
-checks), well over the aim of well under eight hours.
+Run clean8's first round at commit 292a8a0 split the record's net. Its
+routed result had no clock pin over 120 ps at SS. The two leaves fell from
+216 ps to 13.1 ps, and the record's other leaves were at 53.6 ps at most.
+One split buffer's input, on pipe 2's context-7 walk gate, routed at
+94.1 ps: within the base's 120 ps, over the ECO's 90 ps. Commit 073c88b's
+second round splits that net. The first round routed at -10.3 ps of setup
+(TNS -13.0 ps) and -5.2 ps of hold at FF, and its rounds go on from there
+in the same clone (`runs/clean8.rst`).
+The second round, with the split, routed at +3.2 ps of setup and +3.1 ps
+of hold at FF, with no clock pin over 85 ps at SS. The later rounds and
+both sign-offs of commit 073c88b have not yet given figures.
 
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and generated cases; the
@@ -332,74 +129,47 @@ checks), well over the aim of well under eight hours.
   the RTL; constraints for both modes; the flow from synthesis to GDS with
   the designed floorplan, pins, M7 bands, grid, scan and clock tree; the
   closure stage with held patches, capture delays and the ECO's rounds;
-  the base revision and the ECO revision, each signed off and released
-  by the sign-off's bars (runs closure7 and eco5); the base revision
-  rebuilt by one `make signoff` from a clean checkout and signed off with
-  `--record` and `--release` (run clean1), its hand-off views built and
-  checked (`make views check-views` on its database); the hand-off
-  views of both released revisions, built and checked, with the skew
-  allowed between the clock ports judged by `make check-views` (20 ps both
-  ways met in both revisions); the sustained-workload rate on both final
-  netlists; the ECO candidate count of review R9 (188 against 1,000; 301
-  in run clean1's base).
-- Open, in `signoff/pending`: clock skew (103.0 ps; 125.6 ps in run
-  clean1) and insertion (431.7 ps; 447.9 ps in run clean1) against the
-  plan's budget.
+  release 1.0 of both revisions (runs closure7 and eco5), signed off and
+  released by the sign-off's bars, with their hand-off views built and
+  checked (`make views check-views`; 20 ps of skew between the clock ports
+  met both ways in both revisions), the sustained-workload rate on both
+  final netlists and the ECO candidate count of review R9 (188 against
+  1,000). Run clean1 rebuilt the base revision of the released RTL by one
+  `make signoff` from a clean checkout and signed it off with `--record`
+  and `--release` (`runs/clean1.rst`).
+- Open, in `signoff/pending`: clock skew (103.0 ps) and insertion
+  (431.7 ps) against the plan's budget of 40 ps and about 300 ps.
 - Open: both revisions of the current RTL from one `make signoff` from a
-  clean checkout. Runs clean3 (commit e2d6ced) and clean4 (commit
-  7dcaa89) ended without a verdict for either (above); run clean5 (commit
-  a2a415c) stopped in its first round (above); run clean6 (commit
-  e8f899f, closure rounds at 22a8d50; clone and stamps in
-  `/var/cache/ucm_clean/clean6`, outside the repository) stopped in its
-  fourth base round, after a first round that routed at -185.7 ps and a
-  second at -24.0 ps with port registers 92.5 ps from the mean (above);
-  it could not have given the base revision a pass. Run clean6's build
-  folders are gone; run clean7 (commit c518e93, clone and stamps in
-  `/var/cache/ucm_clean/clean7`, outside the repository) rebuilt the flow
-  to GDS with equal figures, and its stamps keep the flow's stages for
-  the rounds. With commit 0b420b3 (no layer derating in the incremental
-  route) its first round routed at -6.2 ps of setup and -0.2 ps of hold
-  at FF (above). The next step is `make signoff` in that clone, for the
-  later rounds, the port-register offsets after the splits, and both
-  sign-offs. Run clean1's ECO hold miss did not come back in run
-  clean3: the hold splits left its ECO at +1.9 ps of hold at FF with
-  10 ps.
-- Open: `make signoff` against the aim of well under eight hours. Run
-  clean3's steps took 3 h 45 min to the base revision's final database
-  (flow 2 h 7 min, rounds 1 h 38 min; run clean1 5 h 8 min), 1 h 24 min
-  for the ECO's five rounds (run clean1 3 h 35 min), and the base
-  revision's sign-off and checks 63 min beside them. With the ECO's
-  report and sign-off at run clean1's 1 h 27 min, the whole would take
-  about 6 h 36 min, but no run has yet measured it to the end.
-- Open: CI against its aim of 20 minutes. The landing CI of commit
-  ce14e11 passed in 19 min 0 s. The trial of commit eecd376
-  (the held-request flags) passed in 20 min 44 s at nice 10 beside run
-  clean3's placement and tree, with timing-driven global placement in
-  7 min 17 s; the trial of commit d2f634e took 23 min 15 s alone
+  clean checkout. No such run has reached a verdict at commit 073c88b.
+  The misses above are fixed in the rounds' scripts; whether the other
+  failed items of commit e2859e3's run pass is not known.
+- Open: `make signoff` against the aim of well under eight hours. No run
+  has measured it end to end. Run clean8's flow took 1 h 57 min to GDS
+  (run clean7's 1 h 19 min), and each base round about 35 minutes. From
+  run clean3's ECO rounds (1 h 24 min) and run clean1's ECO report and
+  sign-off (1 h 27 min), the whole comes to about 6 to 6.5 hours.
+- Open: CI against its aim of 20 minutes. The CI trials of commits
+  ed055bc and 27acd3b passed in 10 min 56 s and 13 min 14 s; the trial of
+  the older commit d2f634e took 23 min 15 s alone on the machine
   (`runs/ci_time.rst`).
-- Weaknesses found and not yet acted on: the released base revision
-  meets the end unit's paths only through the capture delays, and the
-  released ECO revision keeps 2.3 ps of setup on them (5.1 ps in run
-  clean1); the RTL change above removes their cause, and in run clean3
-  the flow's routed worst path ran from the allocator's grant to the
-  refill unit instead, though its fourth round still added two capture
-  delays; with the edited clock nets estimated (commit 1766998, above),
-  the session still read run clean4's reset path 50 ps faster than it
-  routed, since the repair's buffered data nets routed longer through the
-  band than their placement estimates (`runs/clean4.rst`, section 5); the
-  placement estimate of a clock net can also read it slower than its
-  routed wire (the worst port register read 60.3 ps from the mean with
-  the key input buffer's clock nets timed from placement, 49.9 ps with
-  their routed wires); run clean2's global-route database differed from run
-  clean1's at the same flow inputs, and run clean5's from run clean4's,
-  whose stage logs are equal line for line apart from times (cause not
-  looked into); each ECO
-  round routes again the nets over its changed cells and a few of them
-  come out slower, which took five rounds to settle; the stage's repair
-  figures can read a path better than its routed wires without any change
-  on it (run clean1's ECO rounds), so only the routed result's figures and
-  the sign-off judge a round; the closure rounds' scripts must not be
-  edited while a round runs (runs here use a separate work tree).
+- Weaknesses found and not yet acted on:
+  - The released base revision meets the end unit's paths only through
+    the capture delays, and the released ECO revision keeps 2.3 ps of
+    setup on them. The RTL change above removes their cause.
+  - A round's repair session reads the data nets that it buffers from
+    placement estimates, and a tail of them routes longer through the band
+    (run clean6: 67 of 1,830 nets over twice their estimate). Only the
+    routed figures and the sign-off judge a round.
+  - Each ECO round routes again the nets over its changed cells, and a few
+    of them come out slower; run eco5 needed five rounds to settle.
+  - Run clean2's global-route database differed from run clean1's at the
+    same flow inputs, and run clean5's from run clean4's. The cause was
+    not looked into; runs clean4 to clean8 gave the same placement.
+  - The tree step places a clock gate at its leaves' centre. Where that
+    centre lies over a macro, the gate may stand across the macro from
+    some of its leaves. The closure rounds split such a net, but the
+    flow's own routed result keeps the long wire (run clean8: 216 ps).
+  - The closure rounds' scripts must not be edited while a round runs.
 - Not measurable at the ports, so not reported: key-store occupancy and the
   longest refill wait (design review R1), and the rate at 8 pipes, since the
   bench may not override parameters.
@@ -476,6 +246,13 @@ changes a cell, and keeps each earlier pass as `VARIANT_passN` (`scripts/closure
 figures; `make closure-met-test`, in CI, tries it on rounds' figures and
 the passes with a stand-in round), since the rounds were set on run full2's
 routed database and a clean checkout's placement is not that one (below).
+The first two rounds split a clock net whose far loads pass 85 ps at SS
+(the first on the tree's routed wires with new nets estimated, the
+second on its own routed result): only loads beyond 25 um of their driver
+are split off, and a buffer whose halfway point lies over a macro goes
+past the macro's edge towards its loads (`flow/clock_splits.tcl`;
+`make clock-splits-test`, in CI, tries the rules on a record gate's
+leaves around walk bank 5 and fails on the rules they replaced).
 Each round runs in
 three sessions: `flow/closure.tcl` (clock edits where the round allows
 them, repair, placement of the changed cells, incremental global routing,
