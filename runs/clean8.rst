@@ -132,6 +132,25 @@ revision's limit is 120 ps; the ECO revision's sign-off reads 90 ps on
 every pin, and the ECO may not change the tree, so that pin would fail
 the ECO's electrical check unless a base round changes it.
 
+The sign-off's electrical and clocks checks on the first round's routed
+result: ``signoff run --only electrical,clocks -j 3`` with a configuration
+outside the project, equal to ``signoff/ucm_slice.toml`` but for its
+database (``closure_tree/6_1_fill.odb``), gave PASS on both.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 295 s
+   PASS  clocks       16 of 16 items passed, 1364 s
+
+Electrical's worst pin was a data pin, ``clone65509/A``, at 107.1 ps at SS
+and 110.8 ps at FF (120 ps allowed), the same in both modes. Clocks read
+43.3 ps at most on the 11,674 register clock pins at TT (60 ps allowed)
+and port registers within 48.2 ps of the ``clk`` mean at SS (53.3 ps
+allowed). The electrical items are slew and capacitance for each mode
+and corner, so the "3 more items" of commit e2859e3's failure are
+probably the shift mode's slew items on the same pins; that run's report
+is not here to confirm it.
+
 5. The second round with splits
 ===============================
 
@@ -161,3 +180,25 @@ routing 572 s at 20.8 GB with no violation, and the result session 168 s:
 Clock pins of its routed result, read as in section 4: 13,946, 218 over
 60 ps at SS, none over 85 ps (worst 82.1 ps, a leaf of pipe 4's
 context-1 walk gate). The record's leaves 4 and 6 stay at 13.1 ps.
+
+6. The third and fourth rounds
+==============================
+
+=========== ======== ======== ======= ======== ======== ====== ===========
+Round       Changed  Setup    Hold FF Slew     Data     Router Wall (min)
+            cells    (ps)     (ps)    misses   nets >90        start to end
+=========== ======== ======== ======= ======== ======== ====== ===========
+3 (wires)   39       +8.7     +3.4    0        4        0      13.3
+4 (final)   15       +9.8     +3.4    0        1        0      15.4
+=========== ======== ======== ======= ======== ======== ====== ===========
+
+Figures are the stage's own extraction of each routed result (setup at
+SS, hold at FF, the base SDC's limits). The fourth round added one capture
+delay buffer. Its routed result met its figures, so it did not run again.
+The flow's final report and GDS on it took 8.3 minutes and read 0.00 ps of
+WNS and TNS.
+
+Wall times of the base rounds in this clone: the first 32.4 minutes (at
+commit 292a8a0, stamped by make signoff), the second 19.4, the third 13.3
+and the fourth 15.4 minutes, and the final report 8.3 minutes: 1 h 29 min
+from the flow's database to the base revision's.

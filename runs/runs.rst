@@ -197,6 +197,10 @@ clean8   round 1,   none   -10.3    -13.0    -5.2   none      0    not read
          routed
 clean8   round 2,   none   +3.2     0.0      +3.1   none      0    not read
          routed
+clean8   round 3,   none   +8.7     0.0      +3.4   none      0    not read
+         routed
+clean8   round 4,   none   +9.8     0.0      +3.4   none      0    not read
+         routed
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records

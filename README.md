@@ -245,7 +245,7 @@ ECO also a data net over 90 ps), at most twice more and only while a pass
 changes a cell, and keeps each earlier pass as `VARIANT_passN` (`scripts/closure_met.py` reads the
 figures; `make closure-met-test`, in CI, tries it on rounds' figures and
 the passes with a stand-in round), since the rounds were set on run full2's
-routed database and a clean checkout's placement is not that one (below).
+routed database and a clean checkout's placement is not that one (`runs/clean1.rst`).
 The first two rounds split a clock net whose far loads pass 85 ps at SS
 (the first on the tree's routed wires with new nets estimated, the
 second on its own routed result): only loads beyond 25 um of their driver
