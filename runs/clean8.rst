@@ -202,3 +202,54 @@ Wall times of the base rounds in this clone: the first 32.4 minutes (at
 commit 292a8a0, stamped by make signoff), the second 19.4, the third 13.3
 and the fourth 15.4 minutes, and the final report 8.3 minutes: 1 h 29 min
 from the flow's database to the base revision's.
+
+7. The base revision's sign-off
+===============================
+
+``make signoff-base-checks`` in the clone at commit 073c88b (started
+18:37 UTC, beside the ECO's rounds): ``signoff run
+signoff/ucm_slice.toml -j 4 --record``, then the project's own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS ucm_slice: 27 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, faults, record
+
+``lock`` had nothing to compare in the clone's folder. The sign-off's
+figures: setup +9.8 ps at SS (``state[3]`` of pipe 3's context 0 to the
+end unit's ``end_pointer[1]``), hold +3.4 ps at FF, slew at most 93.1 ps
+at SS (``_071278_/B1``), register clock pins at most 43.3 ps at TT, port
+registers within 47.4 ps of their clock's mean (its port-skew figure),
+IR drop 1.23% on VDD and 1.88% on VSS (2% allowed), 87,158 standard
+cells, 63,615 logic cells, 80.6 mW.
+
+The own checks: the floorplan and chains, the scan shift simulation, the
+layout checks (hold buffers 2.85% of the standard-cell area, SLVT cells
+7.34%), the ECO candidates (181) and the four-state run on the final
+netlist pass; ``clock-targets`` fails on clock skew (132.0 ps), insertion
+(470.9 ps) and the skew with the SRAM clock pins (132.0 ps), as listed in
+``signoff/pending``. Port registers are within 50.8 ps of the ``clk``
+mean there (53.3 ps allowed).
+
+8. The ECO revision's rounds
+============================
+
+The ECO's rounds ran in the clone at commit 073c88b as their own make
+targets, on the base revision of section 7 (started 18:36 UTC):
+
+============= ======== ======== ======= ======== ======== ===========
+Round         Changed  Setup    Hold FF Slew     Data     Wall (min)
+              cells    (ps)     (ps)    misses   nets >90
+============= ======== ======== ======= ======== ======== ===========
+eco_repair    358      -2.2     -1.5    34       7        31.9
+eco_split     54       +7.3     -1.4    0        0        18.3
+eco_setup     5        +7.3     +2.0    0        0        10.8
+============= ======== ======== ======= ======== ======== ===========
+
+Hold is with the ECO's 10 ps of uncertainty. The third round's one hold
+split went ahead of the update unit's ``read_high[31]``. The slew and
+final rounds took the third round's result, which met their limits, and
+the final report and GDS took 8.3 minutes. The ECO rounds took 1 h 9 min
+to the ECO revision's database. The base revision's clock pins, which the
+ECO keeps, had none over 85 ps at SS after the second base round
+(section 5).

@@ -120,8 +120,24 @@ second round splits that net. The first round routed at -10.3 ps of setup
 (TNS -13.0 ps) and -5.2 ps of hold at FF, and its rounds go on from there
 in the same clone (`runs/clean8.rst`).
 The second round, with the split, routed at +3.2 ps of setup and +3.1 ps
-of hold at FF, with no clock pin over 85 ps at SS. The later rounds and
-both sign-offs of commit 073c88b have not yet given figures.
+of hold at FF, with no clock pin over 85 ps at SS.
+
+The base revision of commit 073c88b is signed off: `signoff run
+signoff/ucm_slice.toml --record` on run clean8's base database gave
+SIGNOFF PASS (27 checks passed). Its figures: setup +9.8 ps at SS, hold
++3.4 ps at FF, worst slew 93.1 ps at SS (`_071278_/B1`; 120 ps allowed),
+register clock pins at most 43.3 ps at TT, port registers within 47.4 ps
+of their clock's mean (50.8 ps in the project's own check; 53.3 ps
+allowed), IR drop 1.23% on VDD and 1.88% on
+VSS, 87,158 standard cells and 80.6 mW. The project's own checks pass
+apart from clock skew (132.0 ps), insertion (470.9 ps) and the same skew
+read with the SRAM clock pins, which stand in `signoff/pending`; hold
+buffers are 2.85% of the standard-cell area, SLVT cells 7.34% and the ECO
+candidates 181. This database was not made by one `make signoff`: the
+flow's stages are stamped at commit e2859e3 and the first round at
+292a8a0 (their files are the same at 073c88b), and the later rounds, the
+final report and the sign-off ran in the same clone as their own make
+targets at 073c88b (`runs/clean8.rst`). ECO_PLACEHOLDER
 
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and generated cases; the
@@ -140,9 +156,10 @@ both sign-offs of commit 073c88b have not yet given figures.
 - Open, in `signoff/pending`: clock skew (103.0 ps) and insertion
   (431.7 ps) against the plan's budget of 40 ps and about 300 ps.
 - Open: both revisions of the current RTL from one `make signoff` from a
-  clean checkout. No such run has reached a verdict at commit 073c88b.
-  The misses above are fixed in the rounds' scripts; whether the other
-  failed items of commit e2859e3's run pass is not known.
+  clean checkout. Run clean8 reached the verdicts above in steps (the
+  flow stamped at commit e2859e3, the rounds at 292a8a0 and 073c88b); no
+  single `make signoff` at commit 073c88b has run, and that target also
+  fails on the project's clock-skew checks in `signoff/pending`.
 - Open: `make signoff` against the aim of well under eight hours. No run
   has measured it end to end. Run clean8's flow took 1 h 57 min to GDS
   (run clean7's 1 h 19 min), and each base round about 35 minutes. From
