@@ -253,3 +253,32 @@ the final report and GDS took 8.3 minutes. The ECO rounds took 1 h 9 min
 to the ECO revision's database. The base revision's clock pins, which the
 ECO keeps, had none over 85 ps at SS after the second base round
 (section 5).
+
+9. The ECO revision's sign-off
+==============================
+
+``make signoff-eco-checks SIGNOFF_CORES=12 OWN_CHECKS_BESIDE=1`` in the
+clone at commit 073c88b (started 19:47 UTC, alone apart from a
+``signoff run --only electrical`` of the same configuration, which passed
+13 of 13 items): ``signoff run signoff/ucm_slice_eco.toml -j 12
+--record`` with the project's own checks beside it.
+
+.. code-block:: text
+
+   SIGNOFF PASS ucm_slice_eco: 28 passed; not applicable: lock, antenna,
+     rebuilt, levels, faults, record
+
+Its figures: setup +7.3 ps at SS (pipe 3's context 2 ``node[0]`` to the
+refill unit's ``refill_byte[0]``), hold +2.0 ps at FF with 10 ps of
+uncertainty, slew at most 88.8 ps at SS (``place46344/A``; 90 ps allowed)
+and 82.8 ps at TT, register clock pins at most 43.3 ps at TT, port
+registers within 47.3 ps of the ``clk`` mean, 87,574 standard cells,
+0.48% of them changed against the base and none removed, the frozen
+logic, pins, pin order, outline and clock tree unchanged, IR drop 1.89%
+at most, 80.6 mW. The own checks pass apart from ``clock-targets``
+(clock skew 131.6 ps, insertion 470.3 ps, the same skew with the SRAM
+clock pins), as in the base revision; hold buffers are 2.86% of the
+standard-cell area, SLVT cells 7.36% and the ECO candidates 125.
+
+Both sign-offs wrote their figures to the clone's ``runs/signoff.csv``
+(``--record``), which is committed with this record.

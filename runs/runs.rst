@@ -201,6 +201,10 @@ clean8   round 3,   none   +8.7     0.0      +3.4   none      0    not read
          routed
 clean8   round 4,   none   +9.8     0.0      +3.4   none      0    not read
          routed
+clean8   base       func   +9.8     0.0      +3.4   none      0    not read
+         sign-off
+clean8   ECO        func   +7.3     0.0      +2.0   none      0    not read
+         sign-off
 ======== ========== ====== ======== ======== ====== ========= ==== ===========
 
 2. Records

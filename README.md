@@ -77,9 +77,8 @@ clean checkout: the base rounds ran on run full2's routed database kept in
 commits that its record names. Both come from the RTL before commits
 2d4b67b and 1ff7af8.
 
-Main is not signed off in either revision. Its RTL has the context groups'
-held-request flags (commits 2d4b67b and 1ff7af8): each group tracks which
-of its contexts the end unit's offer register and the refill request
+Main's RTL has the context groups' held-request flags (commits 2d4b67b
+and 1ff7af8): each group tracks which of its contexts the end unit's offer register and the refill request
 register hold, so that no path runs from those registers through every
 group and back in one cycle. The ports behave the same cycle by cycle
 (port traces of all twelve testbench tests equal before and after), and the
@@ -137,7 +136,21 @@ candidates 181. This database was not made by one `make signoff`: the
 flow's stages are stamped at commit e2859e3 and the first round at
 292a8a0 (their files are the same at 073c88b), and the later rounds, the
 final report and the sign-off ran in the same clone as their own make
-targets at 073c88b (`runs/clean8.rst`). ECO_PLACEHOLDER
+targets at 073c88b (`runs/clean8.rst`).
+
+The ECO revision of commit 073c88b is signed off too: its rounds ran on
+that base database in the same clone (1 h 9 min, 417 changed cells over
+three rounds; the last two took the third's result), and `signoff run
+signoff/ucm_slice_eco.toml --record` gave SIGNOFF PASS (28 checks
+passed): setup +7.3 ps at SS, hold +2.0 ps at FF with 10 ps, worst slew
+88.8 ps at SS (`place46344/A`; 90 ps allowed), register clock pins at
+most 43.3 ps at TT, 0.48% of the standard cells changed, frozen base
+unchanged, IR drop 1.89% at most, 80.6 mW. Its own checks pass apart from
+the same clock-skew rows (131.6 ps, 470.3 ps); the ECO candidates are 125.
+`runs/signoff.csv` holds both sign-offs' recorded figures from run
+clean8. The table above still gives release 1.0's figures (runs closure7
+and eco5); release 1.0 has not been made again from these databases
+(`signoff run --release`, views and rate not run on them).
 
 - Closed: the specification, interface specification and design review
   table; the full RTL; the reference model and generated cases; the
@@ -155,11 +168,16 @@ targets at 073c88b (`runs/clean8.rst`). ECO_PLACEHOLDER
   and `--release` (`runs/clean1.rst`).
 - Open, in `signoff/pending`: clock skew (103.0 ps) and insertion
   (431.7 ps) against the plan's budget of 40 ps and about 300 ps.
+- Closed: both revisions of the current RTL signed off at commit 073c88b
+  (run clean8, SIGNOFF PASS for each).
 - Open: both revisions of the current RTL from one `make signoff` from a
   clean checkout. Run clean8 reached the verdicts above in steps (the
   flow stamped at commit e2859e3, the rounds at 292a8a0 and 073c88b); no
   single `make signoff` at commit 073c88b has run, and that target also
   fails on the project's clock-skew checks in `signoff/pending`.
+- Open: `signoff run --release`, the hand-off views and the rate on the
+  final netlists for run clean8's databases, and the README's table from
+  them.
 - Open: `make signoff` against the aim of well under eight hours. No run
   has measured it end to end. Run clean8's flow took 1 h 57 min to GDS
   (run clean7's 1 h 19 min), and each base round about 35 minutes. From
